@@ -1,0 +1,395 @@
+Ouray-VOQ specification
+=======================
+
+Ouray-VOQ is the ingress admission engine of a deep-buffer line-card switch.
+Packets are buffered in HBM in 64-byte cells. Eight ingress pipes each own 512
+virtual output queues (VOQs), one for each of 64 fabric destinations and 8 traffic
+classes. Every core cycle each pipe admits or drops one arrival and applies one
+departure, so the block makes 8 decisions a cycle, 7.2 G decisions/s at 900 MHz.
+
+The block is built for ASAP7 as a hardened partition, ``voq_partition``, placed
+eight times (``u_pipe0`` to ``u_pipe7``) under the top level ``voq_top``. Ports,
+formats, registers and the cycle rules seen at the pins are in the interface note
+(Ouray-VOQ interface). This note gives the design behind them.
+
+Revisions
+---------
+
+- ``base``: the mark bit of the decision is tied to 0, and reason 3 is never given.
+- ``final``: adds ECN marking and probabilistic early drop. It keeps the outlines,
+  pins, macro placements and both latency bounds of the base.
+
+Admission
+---------
+
+For an arrival to VOQ v (destination d = v[8:3], class c = v[2:0]) with ``cells``
+cells:
+
+1. ``threshold = min(free >> (ALPHA[c] + level[d]), 2^19 - 1)``, where ``free`` is
+   the broadcast free shared buffer and ``level[d]`` the destination's congestion
+   level. A shift of 22 or more gives 0.
+2. The packet is dropped with reason 2 (shared buffer exhausted) when ``cells`` is
+   larger than ``free``.
+3. Otherwise it is dropped with reason 1 (dynamic threshold) when
+   ``depth - dep_cells + cells > threshold``, in signed arithmetic. ``depth`` is
+   the VOQ's cell depth before a departure to the same VOQ accepted at the same
+   edge, and ``dep_cells`` that departure's cells (0 if there is none).
+4. Otherwise it is admitted.
+
+The hardware registers the signed limit ``threshold - cells + dep_cells`` in P2,
+and P3 admits when ``depth <= limit``. A negative limit therefore always drops. The
+limit is 21 bits wide with its sign, so no packet larger than the threshold can be
+admitted by a wrapped difference.
+
+An admitted arrival adds its cells, one packet and its bytes to the VOQ's counter
+word, and writes its timestamp as the tail age. When the VOQ was empty (cell depth
+zero after the same-edge departure), it also writes the timestamp as the head age.
+Head age is the enqueue time of the first packet admitted since the VOQ was last
+empty, and means nothing while the depth is zero.
+
+A departure subtracts its cells, one packet and its bytes. Each field saturates at
+zero, and a saturation sets ``STATUS`` bit 0. With a same-edge departure the
+subtraction is saturated but the compare in rule 3 is not, so a departure larger
+than the depth does not make room for the arrival beyond the empty queue.
+
+Cell depth never exceeds 2^19 - 1, because the threshold saturates there. With at
+most 64 bytes a cell and one cell or more a packet, the byte and packet counts fit
+their 25 and 19 bits.
+
+Counter banks and map
+---------------------
+
+Each partition has six ``fakeregfile_128x64`` macros (128 rows of 64 bits, one read
+and one masked write port). Four are counter banks and two hold the head and tail
+ages.
+
+- VOQ v lives in counter bank ``v[1:0] ^ v[4:3]``, row ``v[8:2]``. One busy class or
+  one busy destination spreads over all four banks.
+- Age rows are ``v[8:2]`` and the 16-bit lane is ``v[1:0]``, written with the bit
+  mask.
+- A read presents the row at the end of a cycle and the data arrives in the next
+  one (218 ps clock-to-output at the typical corner, 240 ps with derate). A write is
+  committed at the clock edge that ends the cycle in which it is presented.
+- The SRAM wrapper gates each macro clock with the port's enable, because the
+  macro's Liberty charges 1.345 pJ on every clock edge.
+
+After reset the initialisation walk writes zero to the 128 rows of all six macros,
+one row a cycle. ``arr_ready``, ``dep_ready`` and ``init_done`` stay low until it
+ends, 130 cycles after the reset.
+
+Pipeline
+--------
+
+Cycle 0 is the edge at which the partition accepts an arrival. Every operation
+moves one stage a cycle, and none ever waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - P0
+     - 0 to 1
+     - port registers for the arrival and the departure; bank and row decode
+   * - P1
+     - 1 to 2
+     - port schedule; coalescing-buffer lookup, take, merge and allocation; read addresses to the banks; congestion level (64:1 select) and class shift lookup
+   * - P2
+     - 2 to 3
+     - read data selected by bank; forwarding from the results of two and three cycles back; taken pending decrement merged; threshold and signed limit registered
+   * - P3
+     - 3 to 4
+     - select between the P2 word and last cycle's results, compare, admit and update; decision, occupancy deltas and write data registered
+   * - P4
+     - 4 to 5
+     - bank and age writes, committed at edge 5; decision moved to the east port register
+   * - out
+     - 5 to 6
+     - decision at the east pins
+
+The decision is at the pins between edges 5 and 6, within the 7-cycle bound.
+The plan had the schedule one stage earlier, in the cycle of the pin transfer. We
+moved it behind the port registers because the port schedule looks one arrival
+ahead (see read and write slots) and that look-ahead must come from a register,
+not from a pin with 445 ps of its budget already spent. It costs one cycle of
+latency and no throughput.
+
+Three read-modify-write lanes share the four banks, and each bank serves one read
+and one write a cycle. All lanes have the same latency, so a lane that holds a bank
+in P1 also holds its write port in P4, three cycles later.
+
+- Lane A carries the arrival.
+- Lane D carries the departure when it can have its bank.
+- Lane C carries a drain of one coalescing-buffer entry, or, when no entry can
+  drain, a counter read for the register bus.
+
+An update is an operation of lane A, of lane D or a drain. A counter read is not an
+update: it writes nothing and is never forwarded.
+
+Forwarding
+~~~~~~~~~~
+
+A bank write lands at the edge that ends P4. A read presented at that same edge
+is never relied on to see it. An operation in P2 therefore compares its VOQ with
+the updates that entered P1 two and three cycles before it (up to six results,
+held in the P4 and the P5 result registers) and takes the youngest match in place
+of the read data. In P3 it selects between that word and the results that the
+three lanes registered in the previous cycle (the updates one cycle older). The
+loop that closes in P3 is a 4:1 select, a compare of the depth with the registered
+limit, three parallel adders and the admit select.
+
+No two lanes hold the same VOQ in one cycle, so at most one result matches in each
+cycle.
+
+Read and write slots
+~~~~~~~~~~~~~~~~~~~~
+
+In P1 each lane is given its bank as follows.
+
+1. Lane A holds its bank, unless it releases it. The arrival releases its bank when
+   an update to its VOQ entered P1 in one of the three previous cycles (so the word
+   comes by forwarding and no read is needed), and the arrival now in P0 has the
+   same VOQ (so that younger arrival will write the row, and this one's write can
+   be left out). A released arrival neither reads nor writes.
+2. The departure in P1 is merged into the arrival when both have the same VOQ.
+   Otherwise it takes lane D when its bank is not held by lane A. Otherwise it goes
+   to the coalescing buffer.
+3. Lane C drains the lowest-numbered valid entry whose bank is held by neither
+   lane A nor lane D, and whose VOQ is neither the arrival's nor the departure's.
+4. When no entry drains, lane C issues a waiting counter read when its bank is held
+   by neither lane and no valid entry uses that bank.
+
+Because the write slot follows the read slot, a bank's read and write ports are
+given away together, and only when the older write is certain to be left out. A
+freed read slot alone is never reused.
+
+A lane that holds its bank and whose VOQ has an update in flight skips the read
+(the macro's read clock does not run). Every update that holds its bank writes its
+row in P4.
+
+One VOQ that takes an arrival every cycle therefore leaves its bank free for
+departures, drains and counter reads. Arrivals that rotate over four or more
+distinct VOQs of one bank, every cycle, still hold that bank. Departures to it
+then wait in the coalescing buffer, ``dep_ready`` falls once the buffer is full,
+and a counter read of that bank ends with ERROR after 256 cycles.
+
+Coalescing buffer
+~~~~~~~~~~~~~~~~~
+
+The buffer has ``COALESCE_ENTRIES`` entries (planned 16, accepted 8 to 32). Each
+entry holds a VOQ and its pending cells, packets and bytes, with the widths of the
+counter word.
+
+- A departure sent to the buffer merges into the entry of its VOQ when there is one,
+  else it takes the lowest-numbered free entry.
+- An update in P1 whose VOQ has an entry takes that entry, frees it in the same
+  cycle, and applies the pending decrement in its P2 merge. No update to that VOQ
+  entered P1 in the cycle before (it would have taken the entry), so the P3 select
+  never replaces a word that holds a pending decrement.
+- ``dep_ready`` is registered. It is high in a cycle when at least three entries
+  were free at the edge that began it. Two departures may already be in P0 and P1
+  when it falls, and one more is taken in that cycle, so the buffer never
+  overflows.
+
+Arrival throughput never depends on the buffer. Fewer entries back-pressure
+departures sooner.
+
+Counter reads
+~~~~~~~~~~~~~
+
+A ``COUNTER_LO`` read waits in the partition for a lane C slot under rule 4. Its
+word passes P2 and P3 like an update's, so it includes every update that entered
+P1 before it, and it is latched whole. ``COUNTER_HI`` returns the upper half of
+that latch at once. A read that has not issued 256 cycles after its request is
+acked with ``reg_error``. Age reads use the age macros' read ports, which nothing
+else uses, and take a fixed three cycles.
+
+Occupancy and congestion
+------------------------
+
+Each partition reports, in P4 of every operation, the admitted cells of its
+arrival (``occ_add``) and the cells of the departure accepted at the same edge
+(``occ_sub``). A departure's cells are reported once, at this fixed delay, however
+long its decrement waits in the coalescing buffer. A merged departure of up to 255
+cells fits the 8-bit field, where a coalesced decrement would not.
+
+The top keeps the shared counter in the occupancy hub at mid-height:
+
+- edge a+5: the eight reports are summed into a registered total of added and of
+  removed cells;
+- edge a+6: ``SHARED_USED`` and each ``PIPE_USED[K]`` are updated, saturating at
+  zero, and ``free = BUF_SIZE - SHARED_USED`` (zero when negative) is registered and
+  broadcast on ``occ_free``;
+- P2 of a later arrival registers its limit from that ``free``.
+
+Four registers stand between a decision and the compare that sees it: the
+partition's delta register, the top's sum register, the shared counter and the P2
+limit register. An arrival accepted at edge a sees the occupancy of arrivals
+accepted at edge a-4 or earlier, a lag of 4 cycles against the 5-cycle bound. The
+spare cycle is kept for one pipeline register on the longest wire.
+
+The credit tracker in the north band keeps a signed 16-bit balance for each of the
+64 destinations:
+
+- edge e: a grant (``crd_valid``) and the departures accepted at the top pins are
+  registered;
+- edge e+1: each destination's change, the grant minus the cells of every one of the
+  eight departures to it, is registered;
+- edge e+2: the balance is updated, saturating at -32768 and 32767;
+- edge e+3: ``level[d]``, the number of thresholds i = 1 to 7 with
+  ``balance[d] < CONG_THRESH[i]``, is registered and broadcast on ``cong_level``.
+
+An arrival accepted at edge e+2 or later sees the new level. After reset every
+threshold is -32768, so every level is 0.
+
+Departure skid buffers
+----------------------
+
+Each pipe's departures are registered once in a two-entry skid buffer beside the
+north pins, so the 555 ps input budget covers only the pin and the partition gets a
+whole cycle. The buffer presents its oldest entry to the partition, which takes it
+when ``dep_ready`` is high. ``depK_ready`` is registered from the buffer's fill
+level, then gated with the partition's ``init_done`` and with the partition's reset
+input. A skid buffer is reset with its partition's delayed reset. A departure
+accepted at the top at edge e reaches the partition at edge e+1 at the earliest.
+
+Register block and AHB-Lite slave
+---------------------------------
+
+The AHB-Lite slave lives in the fabric domain at the south end. It carries every
+access to the core-domain register block over a four-phase request and acknowledge
+handshake, with a two-flop synchronizer on each of the two levels. The slave holds
+address, write flag and write data stable while its request is high, and the
+register block holds read data and the error flag stable while its acknowledge is
+high. Both are qualified by the synchronized level. The register block holds
+``BUF_SIZE`` and ``CONG_THRESH``, reads the status of the occupancy hub and credit
+tracker, and drives the register bus to the partitions, where ``ALPHA`` and
+``STATUS`` live beside their users.
+
+An access runs as follows.
+
+1. The slave takes the address phase, checks the size and alignment, and answers at
+   once with ERROR when they are wrong, when the address is unmapped, or while the
+   core domain is in reset.
+2. Otherwise it holds ``ahb_hreadyout`` low, takes the write data in the first
+   data-phase cycle, and raises its request.
+3. The register block sees the request, performs the access, and raises its
+   acknowledge with the read data and the error flag. A pipe access whose
+   ``init_done`` is low ends with the error flag at once.
+4. The slave sees the acknowledge, completes the transfer (OKAY in one cycle, ERROR
+   in two), and lowers its request. The register block then lowers its acknowledge.
+5. The slave raises no new request until it has seen the acknowledge low.
+
+Resets
+~~~~~~
+
+The core reset is synchronized at the top, registered once for the top's core logic,
+and once more for each partition and its skid buffer. Every functional flop has a
+synchronous reset, because the ASAP7 scan flops have no asynchronous one. The reset
+synchronizers are not scanned, and in test mode they pass the pin straight through.
+
+Each ready output is gated with the partition's reset input itself. A registered
+ready would still be high in the first cycle of reset, and the transfer it accepted
+would be cleared by the same edge.
+
+The handshake recovers from a reset of either side.
+
+- After a fabric reset the slave holds its request low for four fabric cycles, so the
+  register block is certain to have seen it low, and then until it sees the
+  acknowledge low. A new access waits with ``ahb_hreadyout`` low meanwhile.
+- When the register block sees the request fall before it has acknowledged, it
+  cancels the access. It still waits for the partition's ack, suppresses its own,
+  and takes no new request until the register bus is idle. So an old access can
+  never answer a new one.
+- After a core reset the register block ignores the request until it has seen it low
+  once.
+- The core domain drives a reset flag to the slave, held high through the reset and
+  for seven core cycles after it, so that the slave sees every core reset (at least
+  three fabric cycles). While the slave sees the flag, a waiting access and every new
+  one end with ERROR.
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``, mode ``func``
+     - 1.111 ns
+     - 30 ps
+     - 8 ps
+   * - ``fabric_clk``, mode ``func``
+     - 2.0 ns
+     - 60 ps
+     - 8 ps
+   * - both, mode ``shift``
+     - 10 ns
+     - as above
+     - 8 ps
+
+Timing is signed off at SS (0.63 V, 100 C) and FF with 5% on-chip variation. The
+two clocks are asynchronous. Crossings occur only in the top, between the AHB slave
+and the register block, and each is a synchronizer or held data qualified by one,
+bounded by a 1.0 ns maximum delay.
+
+The design has full mux-D scan. Clock gates are integrated clock-gate cells behind a
+wrapper, with the test enable tied to ``scan_en``. Each partition has four chains.
+The top chains the partitions' chains in pipe order and adds its own, one for each
+clock domain. No chain crosses a domain, and none ends on a synchronizer's first
+stage.
+
+Port budgets of the partition
+-----------------------------
+
+The partition's budgets follow from the top's budgets and the top's wires, about
+0.5 ps/um on buffered M4 to M7 routes. The top wire runs from a north-band or
+mid-height register to the farthest partition, at most about 700 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - source or sink at the top
+     - partition budget
+   * - ``arr_*`` in, ``arr_ready`` out
+     - top west pins, 445 ps outside, a few microns away
+     - 500 ps in, 500 ps out
+   * - ``dec_*`` out
+     - top east pins, 445 ps outside
+     - 500 ps
+   * - ``dep_valid``, ``dep_data`` in
+     - skid buffer register in the north band
+     - 450 ps
+   * - ``dep_ready`` out
+     - skid buffer fill logic in the north band
+     - 600 ps
+   * - ``cong_level`` in
+     - level register in the north band
+     - 450 ps
+   * - ``occ_free`` in
+     - free register in the hub
+     - 350 ps
+   * - ``occ_add``, ``occ_sub`` out
+     - eight-way sum register in the hub
+     - 650 ps
+   * - ``reg_*`` in, out
+     - register block in the south band
+     - 500 ps in, 600 ps out
+   * - ``core_rst_n``, ``pipe_id`` in
+     - reset register beside the partition, tie cells
+     - 400 ps
+   * - ``init_done`` out
+     - skid buffer gating, register block
+     - 600 ps
+
+Sizes
+-----
+
+``COALESCE_ENTRIES`` sets the partition's size. It is chosen at the first synthesis
+so that the partition comes nearest the planned 22,000 cells. The measured figures
+and the outline are recorded with the implementation runs.
