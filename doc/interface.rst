@@ -342,7 +342,19 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[17:14]``: 0 selects the top registers, 1
 to 8 select pipes 0 to 7, and 9 to 15 are unmapped. Inside a pipe's window the
 partition's word address is ``ahb_haddr[13:2]``. Only 32-bit accesses
-(``ahb_hsize`` = 2) to word-aligned addresses are supported.
+(``ahb_hsize`` = 2) to word-aligned addresses are supported, and ``ahb_htrans[0]``
+is not used (NONSEQ and SEQ are served alike).
+
+The slave refuses at once, with ERROR, a wrong size, a misaligned address, windows 9
+to 15, and any access while it sees the core reset flag. An unmapped offset in the
+top window and a write to a read-only register end with ERROR after the handshake.
+
+The slave's own reset follows ``fabric_rst_n`` through its synchronizer, two
+``fabric_clk`` edges late. ``ahb_hreadyout`` is held low from the third edge that
+samples ``fabric_rst_n`` low until the third edge that samples it high, so a
+transfer presented as the reset ends waits instead of being lost. This differs
+from the usual AHB-Lite convention of HREADYOUT high in reset, and
+``fabric_rst_n`` must be held low for at least three ``fabric_clk`` edges.
 
 An access completes with an ERROR response when it is not a word access, targets
 an unmapped address, writes a read-only register, targets a pipe whose
@@ -472,10 +484,16 @@ so the two halves always come from one snapshot.
 Register bus between the top and a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``reg_valid`` is a one-cycle request. ``reg_write``, ``reg_addr`` and ``reg_wdata``
+``reg_valid`` is a one-cycle request, sampled at edge r. ``reg_write``, ``reg_addr`` and ``reg_wdata``
 are valid with it and stay stable until the response. The partition answers every
 request with exactly one ``reg_ack`` pulse, with ``reg_error`` and (for a read)
-``reg_rdata`` valid in that cycle. The top sends no new request to a partition
+``reg_rdata`` valid in that cycle, and ``reg_rdata`` zero in every other cycle.
+Register writes and ``COUNTER_HI`` reads are acked between edges r+1 and r+2,
+``AGE`` reads between r+2 and r+3. A ``COUNTER_LO`` read that issues after edge i is
+acked between edges i+3 and i+4, and one that has not issued by edge r+255 is acked
+with ``reg_error`` between edges r+256 and r+257. An ``ALPHA`` write applies to
+arrivals accepted at edge r or later. A ``STATUS`` underflow at the edge that
+clears the bit leaves it set. The top sends no new request to a partition
 before its ack. The partition acks a request that arrives while its walk runs with
 ``reg_error``.
 
@@ -512,7 +530,12 @@ Outcomes where requests meet
    * - AHB access in progress when the fabric domain is reset
      - no response is given to it; it may or may not take effect; the next access after the reset is performed exactly once, with its own data
    * - AHB access in progress when the core domain is reset
-     - completes with ERROR; a write may or may not have taken effect
+     - completes with ERROR; a write may or may not have taken effect; an access
+       whose acknowledge reached the slave before the core reset flag completes with
+       its own response
+   * - AHB access cancelled by a fabric reset
+     - a top-register write is not performed; a pipe access reaches its partition
+       only if its request had already been sent
 
 Reset
 -----

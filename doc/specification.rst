@@ -48,9 +48,11 @@ Head age is the enqueue time of the first packet admitted since the VOQ was last
 empty, and means nothing while the depth is zero.
 
 A departure subtracts its cells, one packet and its bytes. Each field saturates at
-zero, and a saturation sets ``STATUS`` bit 0. With a same-edge departure the
-subtraction is saturated but the compare in rule 3 is not, so a departure larger
-than the depth does not make room for the arrival beyond the empty queue.
+zero, and a saturation sets ``STATUS`` bit 0. With a same-edge departure each field
+becomes ``max(field - departure, 0)``, plus the arrival's cells, packet and bytes
+when it is admitted. The compare of rule 3 counts a
+same-edge departure in full, even beyond the depth, while the stored fields
+saturate at zero.
 
 Cell depth never exceeds 2^19 - 1, because the threshold saturates there. With at
 most 64 bytes a cell and one cell or more a packet, the byte and packet counts fit
@@ -74,8 +76,9 @@ ages.
   macro's Liberty charges 1.345 pJ on every clock edge.
 
 After reset the initialisation walk writes zero to the 128 rows of all six macros,
-one row a cycle. ``arr_ready``, ``dep_ready`` and ``init_done`` stay low until it
-ends, 130 cycles after the reset.
+one row a cycle. It writes row 0 in the last cycle of reset and row r after edge
+r-1, counting edge 0 as the first that samples the reset high. ``arr_ready``,
+``dep_ready`` and ``init_done`` stay low until ``init_done`` rises at edge 130.
 
 Pipeline
 --------
@@ -124,7 +127,7 @@ in P1 also holds its write port in P4, three cycles later.
 - Lane C carries a drain of one coalescing-buffer entry, or, when no entry can
   drain, a counter read for the register bus.
 
-An update is an operation of lane A, of lane D or a drain. A counter read is not an
+An update is an operation of lane A (a released arrival too), of lane D or a drain. A counter read is not an
 update: it writes nothing and is never forwarded.
 
 Forwarding
@@ -182,7 +185,8 @@ entry holds a VOQ and its pending cells, packets and bytes, with the widths of t
 counter word.
 
 - A departure sent to the buffer merges into the entry of its VOQ when there is one,
-  else it takes the lowest-numbered free entry.
+  else it takes the lowest-numbered entry that was free at the start of the cycle. An entry's fields wrap at their
+  widths, which only departures outside the contract can reach.
 - An update in P1 whose VOQ has an entry takes that entry, frees it in the same
   cycle, and applies the pending decrement in its P2 merge. No update to that VOQ
   entered P1 in the cycle before (it would have taken the entry), so the P3 select
@@ -198,12 +202,15 @@ departures sooner.
 Counter reads
 ~~~~~~~~~~~~~
 
-A ``COUNTER_LO`` read waits in the partition for a lane C slot under rule 4. Its
+A ``COUNTER_LO`` read waits in the partition for a lane C slot under rule 4, which
+looks at the buffer entries as they were at the start of the cycle. Its
 word passes P2 and P3 like an update's, so it includes every update that entered
 P1 before it, and it is latched whole. ``COUNTER_HI`` returns the upper half of
 that latch at once. A read that has not issued 256 cycles after its request is
-acked with ``reg_error``. Age reads use the age macros' read ports, which nothing
-else uses, and take a fixed three cycles.
+acked with ``reg_error``. Dense traffic to one bank can hold it or leave a pending
+entry on it in every one of those cycles, so a read can time out without the
+rotating pattern too. Age reads use the age macros' read ports, which nothing else
+uses.
 
 Occupancy and congestion
 ------------------------
@@ -265,7 +272,8 @@ register block holds read data and the error flag stable while its acknowledge i
 high. Both are qualified by the synchronized level. The register block holds
 ``BUF_SIZE`` and ``CONG_THRESH``, reads the status of the occupancy hub and credit
 tracker, and drives the register bus to the partitions, where ``ALPHA`` and
-``STATUS`` live beside their users.
+``STATUS`` live beside their users. ``INIT_STATUS`` and the ``init_done`` check of
+a pipe access use ``init_done`` registered once in the top.
 
 An access runs as follows.
 
@@ -285,7 +293,8 @@ Resets
 ~~~~~~
 
 The core reset is synchronized at the top, registered once for the top's core logic,
-and once more for each partition and its skid buffer. Every functional flop has a
+and once more for each partition and its skid buffer. The top's core logic therefore
+samples its reset high from edge 3, one edge before the partitions. Every functional flop has a
 synchronous reset, because the ASAP7 scan flops have no asynchronous one. The reset
 synchronizers are not scanned, and in test mode they pass the pin straight through.
 
@@ -302,8 +311,9 @@ The handshake recovers from a reset of either side.
   cancels the access. It still waits for the partition's ack, suppresses its own,
   and takes no new request until the register bus is idle. So an old access can
   never answer a new one.
-- After a core reset the register block ignores the request until it has seen it low
-  once.
+- After a core reset the register block takes a request only once its reset flag
+  has fallen and it has seen the request low. The synchronizer clears to low, so a
+  low seen during the flag is not trusted.
 - The core domain drives a reset flag to the slave, held high through the reset and
   for seven core cycles after it, so that the slave sees every core reset (at least
   three fabric cycles). While the slave sees the flag, a waiting access and every new
@@ -382,7 +392,7 @@ mid-height register to the farthest partition, at most about 700 um.
      - 500 ps in, 600 ps out
    * - ``core_rst_n``, ``pipe_id`` in
      - reset register beside the partition, tie cells
-     - 400 ps
+     - 250 ps
    * - ``init_done`` out
      - skid buffer gating, register block
      - 600 ps
@@ -390,6 +400,49 @@ mid-height register to the farthest partition, at most about 700 um.
 Sizes
 -----
 
-``COALESCE_ENTRIES`` sets the partition's size. It is chosen at the first synthesis
-so that the partition comes nearest the planned 22,000 cells. The measured figures
-and the outline are recorded with the implementation runs.
+``COALESCE_ENTRIES`` sets the partition's size. It was chosen at the first
+synthesis so that the partition comes nearest the planned 22,000 cells: 8 entries
+gave about 10,700 cells, 16 gave 13,700 and 32 gave 19,800 (runs p01). The
+delivered partition has 32 entries, and its planned size is corrected to about
+20,000 cells. The top's own logic synthesizes to about 26,300 cells, against the
+14,000 first estimated, because the credit tracker alone takes about 22,900 (448
+signed 16-bit comparators, the eight-operand changes and the 64 balances), so the
+top's planned size is corrected to about 26,000 cells.
+
+Floorplan
+---------
+
+The partition is a rectangle about 2:1, sized for the final revision at 52%
+utilisation (standard cells with taps, and macros, over the core area). The final
+revision adds about 8% to the cells, and clock tree and repair about 15% to the
+synthesized area, so the base revision sits near 49%. The six macros take
+6 x 8.36 x 33.6 = 1,685 um2.
+
+- The macros stand on the south edge, flush with it, because rows shorter than
+  14 um beside a macro get no taps.
+- The four counter banks sit in the middle third as two mirrored pairs, pin edges
+  facing each other across channels of at least 14 um. The P2 and P3 logic sits
+  directly north of them, so the four read buses reach the loop within about
+  60 um.
+- The age macros sit to the west, on the arrival side.
+- A band of placeable rows at least 5 um deep stays along every macro pin edge for
+  hold buffers, because the macros ask 50 ps of hold.
+- Arrival pins are on the west edge, decision pins on the east edge, and all the
+  other pins on the north edge, above the coalescing buffer and departure logic.
+- Signals route on M1 to M6. The grid is M1 and M2 rails with M5 and M6 straps,
+  power pins on M6, and M5 straps crossing each macro's M4 supply strips.
+
+The top holds the eight partitions in one column, all R0, pipe 0 at the north,
+with 12 um channels between them. A west margin of at least 14 um holds the arrival
+port buffers in rows long enough for taps, and an east spine about 20 um wide runs
+the full height. It carries the departure lanes, the congestion broadcast, the
+register bus, the occupancy hub at mid-height, the core clock trunk and the
+repeaters. The credit tracker and skid buffers form a north band about 25 um deep,
+and the AHB slave, register block and test logic a south band about 8 um deep.
+Each pipe's arrival and decision pins are level with its partition's pins. The top
+routes signals on M1 to M7, and M8 and M9 carry its power grid, which reaches the
+partitions' M6 pins through via stacks where M9 straps cross them, every 15 um or
+closer.
+
+The static IR-drop limit of 3% per rail is shared: 2.2% for the top and 0.8% inside
+the partition, whose check is fed at the top's via-stack positions.
