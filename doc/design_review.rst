@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases through
+it and reported the faults that they could show. A second reading of the plan
+added five cases (S1 to S5). Each row gives the failing case, its severity, what
+changed, and the testbench run or flow script that covers it. Bench runs are named
+by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Free 1,000, alpha 3, level 0 give a threshold of 125. A 144-cell arrival to
+       a VOQ holding 5,000 cells makes ``threshold - cells`` wrap to 524,269 in 19
+       bits, and the packet is admitted. With A1 then A2 plus a same-edge
+       departure D on one VOQ, merging D in P2 loses it when P3 takes A1's result.
+     - high
+     - P2 registers the signed 21-bit limit ``threshold - cells + dep_cells``. A
+       negative limit drops. D is applied after the P3 select.
+     - ``+test=threshold``
+   * - R2
+     - Arrivals to VOQ 0 every cycle hold bank 0, so bank-0 departures can never
+       drain, ``dep_ready`` falls for good and a counter read of bank 0 hangs the
+       bus.
+     - high
+     - An arrival whose word comes by forwarding and whose successor has the same
+       VOQ releases its bank to departures, drains and counter reads. A counter
+       read that waits 256 cycles ends with ERROR. The specification states the
+       pattern that still holds a bank.
+     - ``+test=hot_voq``
+   * - R3
+     - After a core reset the skid buffers take departures while the partitions
+       are still in reset or initialising, and a register read in the first fabric
+       cycle returns stale data with OKAY.
+     - high
+     - ``init_done`` gates ``depK_ready``. Each skid buffer takes its partition's
+       delayed reset. Pipe accesses before ``init_done`` end with ERROR.
+     - ``+test=core_reset``
+   * - R4
+     - A fabric reset while an acknowledge is high lets the next read complete on
+       the stale acknowledge. A core reset during a write gives ERROR, and the core
+       then performs the write anyway.
+     - high
+     - After a fabric reset the slave waits for the acknowledge to be low. After a
+       core reset the register block waits to see the request low. The core reset
+       is stretched for the fabric side.
+     - ``+test=core_reset``, ``+test=fabric_reset``
+   * - R5
+     - A same-VOQ arrival and departure accepted together at the top pins. The
+       skid buffer delays the departure by a cycle, so the rule stated at the
+       partition pins mispredicts the decision at the top pins.
+     - medium
+     - The rule is stated at the partition pins, the skid buffer's cycle is added at
+       the top pins, and the reference model includes the skid buffers.
+     - ``+test=same_voq``
+   * - R6
+     - Arrivals at 1,000, 1,010 and 1,020 and a departure at 1,100 leave head age
+       at 1,000, because only an arrival into an empty VOQ writes it.
+     - medium
+     - Head age is defined as the enqueue time of the first packet admitted since
+       the VOQ was last empty, meaningful only while the depth is not zero.
+     - ``+test=age_counter``
+   * - R7
+     - A 64-bit counter read as two 32-bit accesses while the packet count crosses
+       bit 32 assembles a torn value.
+     - medium
+     - A low-word read latches the whole word; the high word comes from the latch.
+     - ``+test=age_counter``
+   * - R8
+     - Final revision: an LFSR seeded with ``pipe_id`` stays at zero in pipe 0, and
+       seeds 1, 2 and 4 put three pipes one cycle apart on one sequence.
+     - medium
+     - Seeds from a table of eight non-zero values far apart on the sequence.
+     - Final-revision bench (not yet written)
+   * - R9
+     - A 145 x 73 um outline is 51.8% used in the base and 54.7% in the final,
+       and the outline is frozen at the base.
+     - high
+     - The outline is sized for the final revision at 52%.
+     - floorplan check on the placed partition (utilisation)
+   * - R10
+     - Eight partitions and seven channels fill a 700 um die, leaving no room for
+       the credit tracker or the AHB band.
+     - medium
+     - North band 25 um, south band about 8 um, die height fixed from measured
+       areas.
+     - top floorplan runs (band depths and channel widths)
+   * - R11
+     - (Partly rejected: each macro has 45 VDD and 45 VSS strips, not one.) The
+       macro's Liberty charges 1.345 pJ on every read and write clock edge, about
+       4.8 mW a macro with both clocks running.
+     - medium
+     - The macro grid crosses the strips with M5 straps. The SRAM wrapper gates
+       both macro clocks on the enables. The IR budget uses Liberty energy plus
+       3 mW a macro.
+     - Partition power and ir checks (not yet run)
+   * - R12
+     - The partition's IR check feeds every M6 pin and the top's ends at those pins,
+       so the drop between sparse via stacks is counted by neither.
+     - medium
+     - M9 straps over every partition at 15 um or closer, and the partition's IR
+       check is fed at the top's via-stack positions.
+     - Partition and top ir checks (not yet run)
+   * - S1
+     - VOQs 0 and 4 share bank 0. An arrival to VOQ 0, then an arrival to VOQ 0
+       with a departure from VOQ 4 and no more VOQ 0 traffic. If the second
+       arrival's freed read slot goes to the departure, both write bank 0 in one
+       cycle and one update is lost.
+     - high
+     - Read and write slots are given away together, and only when the arrival in
+       P0 has the same VOQ, so the older write is certain to be left out. The
+       scheduling stage moved behind the port registers to make that look-ahead a
+       register.
+     - ``+test=hot_voq`` (VOQs 0 and 4, counters read back)
+   * - S2
+     - Two 200-cell departures from one VOQ coalesce to 400 cells, which an 8-bit
+       ``occ_sub`` reports as 144, so 256 cells stay used for good.
+     - high
+     - ``occ_sub`` reports each departure's own cells once, at a fixed delay after
+       acceptance, whenever its decrement is applied.
+     - ``+test=hot_voq`` (two 200-cell departures, ``SHARED_USED`` checked)
+   * - S3
+     - After a fabric reset the slave sees the acknowledge low while the register
+       block is still busy with an old counter read. Its new write completes on the
+       old read's acknowledge and never happens.
+     - high
+     - The slave holds its request low for four fabric cycles after the reset. The
+       register block cancels an access whose request falls before acknowledge,
+       suppresses its acknowledge and takes no new request until the register bus
+       is idle.
+     - ``+test=fabric_reset`` (long counter read, then a write and a read)
+   * - S4
+     - With a 180 um die the west margin beside each partition is under 14 um, so
+       the arrival port buffers stand in rows that get no well taps.
+     - medium
+     - The west margin is at least 14 um, and the die is widened to match before
+       the outline is frozen.
+     - top floorplan runs (west margin width)
+   * - S5
+     - With synchronous resets the registered ready outputs are still high in the
+       first cycle of reset, so a transfer is accepted and then cleared.
+     - high
+     - Each ready is gated with the partition's reset input itself.
+     - ``+test=core_reset`` (valid held on every pipe through the reset)
