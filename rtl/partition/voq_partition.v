@@ -87,6 +87,22 @@ module voq_partition #(
     end
   end
 
+  // BROADCAST INPUT REGISTERS
+  // The level bus and the free figure cross the whole top, so each gets a cycle of
+  // its own before the 64:1 select and the threshold logic.
+  reg  [191:0] level_bus;
+  reg  [21:0]  free_cells;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      level_bus <= 192'd0;
+      free_cells <= 22'd0;
+    end else begin
+      level_bus <= cong_level;
+      free_cells <= occ_free;
+    end
+  end
+
   // P1 SCHEDULE
   wire [31:0]  alpha;
   wire         counter_pending;
@@ -136,7 +152,7 @@ module voq_partition #(
     .p0_departure_valid     (p0_departure_valid),
     .p0_departure           (p0_departure),
     .alpha                  (alpha),
-    .cong_level             (cong_level),
+    .cong_level             (level_bus),
     .counter_pending        (counter_pending),
     .counter_voq            (counter_voq),
     .counter_issue          (counter_issue),
@@ -237,7 +253,7 @@ module voq_partition #(
     .shift_p2           (shift_p2),
     .departure_cells_p2 (departure_cells_p2),
     .departure_bytes_p2 (departure_bytes_p2),
-    .occ_free           (occ_free),
+    .occ_free           (free_cells),
     .valid_p3           (lane_update_p3[0]),
     .underflow          (arrival_underflow),
     .result_p4          (result_p4[62:0]),

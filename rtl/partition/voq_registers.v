@@ -76,11 +76,16 @@ module voq_registers (
   assign age_read = accepted & is_age;
 
   // ALPHA AND STATUS
+  // ALPHA is written through a nibble mask rather than a variable part-select on the left.
+  // The netlist reader writes such a select back with a negative base, which the
+  // simulator takes as out of range and reads as zero.
   reg         status;
   wire        alpha_write;
+  wire [31:0] alpha_mask;
   wire        status_clear;
 
   assign alpha_write = accepted & is_alpha & write;
+  assign alpha_mask = 32'h0000000F << {address[2:0], 2'b00};
   assign status_clear = accepted & is_status & write & write_data[0];
 
   always @(posedge core_clk) begin
@@ -89,7 +94,7 @@ module voq_registers (
       status <= 1'b0;
     end else begin
       if (alpha_write) begin
-        alpha[4*address[2:0] +: 4] <= write_data;
+        alpha <= (alpha & ~alpha_mask) | ({8{write_data}} & alpha_mask);
       end
       status <= (status & ~status_clear) | underflow;
     end
