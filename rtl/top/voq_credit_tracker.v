@@ -14,7 +14,7 @@ module voq_credit_tracker (
   output wire [191:0] cong_level
 );
 
-  // PIN REGISTERS
+  // PIN REGISTERS, EDGE e
   reg         grant_valid;
   reg  [5:0]  grant_dest;
   reg  [9:0]  grant_count;
@@ -40,18 +40,17 @@ module voq_credit_tracker (
     end
   end
 
-  // MERGE BY DESTINATION
+  // MERGE BY SOURCE, EDGE e+1
   // Every departure is summed with the later ones to its destination, and
   // the grant joins them when it goes there too. Only the first departure
-  // of each destination passes its sum on, so each destination selects
-  // one source below instead of adding nine.
+  // of each destination passes its sum on, so a destination later takes
+  // one source instead of adding nine.
   reg  [9:0]  grant_cells;
   reg  [63:0] taken_amount;
   reg  [7:0]  first;
   reg  [7:0]  grant_hit;
   reg  [11:0] merged;
   reg  [95:0] merged_change;
-  reg         grant_alone;
   integer     k;
   integer     j;
 
@@ -69,16 +68,60 @@ module voq_credit_tracker (
         end
       end
       grant_hit[k] = grant_dest == taken_dest[6*k +: 6];
-      merged = grant_hit[k] ? {2'b00, grant_cells} : 12'd0;
+      merged = {2'b00, grant_cells & {10{grant_hit[k]}}};
       for (j = k; j < 8; j = j + 1) begin
-        if (taken_dest[6*j +: 6] == taken_dest[6*k +: 6]) begin
-          merged = merged - {4'b0000, taken_amount[8*j +: 8]};
-        end
+        merged = merged - {4'b0000, taken_amount[8*j +: 8] & {8{taken_dest[6*j +: 6] == taken_dest[6*k +: 6]}}};
       end
-      merged_change[12*k +: 12] = merged;
+      merged_change[12*k +: 12] = merged & {12{first[k]}};
     end
+  end
 
-    grant_alone = ~|grant_hit;
+  reg  [95:0] source_change;
+  reg  [47:0] source_dest;
+  reg  [9:0]  lone_grant;             // grant to a destination without departures
+  reg  [5:0]  lone_dest;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      source_change <= 96'd0;
+      source_dest <= 48'd0;
+      lone_grant <= 10'd0;
+      lone_dest <= 6'd0;
+    end else begin
+      source_change <= merged_change;
+      source_dest <= taken_dest;
+      lone_grant <= grant_cells & {10{~|grant_hit}};
+      lone_dest <= grant_dest;
+    end
+  end
+
+  // DESTINATION SELECTS
+  // Each source's destination is split into two one-hot octets, so that a
+  // destination's select below is a single AND of one bit from each.
+  reg [71:0] dest_high;               // the grant in 71:64
+  reg [71:0] dest_low;
+  integer    n;
+
+  always @(*) begin
+    for (n = 0; n < 8; n = n + 1) begin
+      dest_high[8*n +: 8] = 8'd1 << source_dest[6*n+3 +: 3];
+      dest_low[8*n +: 8] = 8'd1 << source_dest[6*n +: 3];
+    end
+    dest_high[64 +: 8] = 8'd1 << lone_dest[5:3];
+    dest_low[64 +: 8] = 8'd1 << lone_dest[2:0];
+  end
+
+  // THRESHOLD COPY
+  // The register block sits in the south band, so the comparators use a
+  // copy that follows its CONG_THRESH registers one cycle later.
+  reg [111:0] limit_copy;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      limit_copy <= {7{16'h8000}};
+    end else begin
+      limit_copy <= threshold;
+    end
   end
 
   // DESTINATIONS
@@ -88,14 +131,15 @@ module voq_credit_tracker (
   genvar t;
   generate
     for (t = 1; t < 8; t = t + 1) begin : g_limit
-      assign limit[t] = threshold[16*t-16 +: 16];
+      assign limit[t] = limit_copy[16*t-16 +: 16];
     end
   endgenerate
 
   genvar d;
   generate
     for (d = 0; d < 64; d = d + 1) begin : g_dest
-      localparam [5:0] DEST = d;
+      localparam HIGH = d / 8;
+      localparam LOW = d % 8;
 
       reg  signed [11:0] change;
       reg  signed [15:0] balance;
@@ -107,21 +151,21 @@ module voq_credit_tracker (
       integer            source;
       integer            i;
 
-      // Change, edge e+1
+      // Change, edge e+2
       always @(*) begin
-        change_next = (grant_alone && grant_dest == DEST) ? {2'b00, grant_cells} : 12'd0;
+        change_next = {2'b00, lone_grant & {10{dest_high[64 + HIGH] & dest_low[64 + LOW]}}};
         for (source = 0; source < 8; source = source + 1) begin
-          if (first[source] && taken_dest[6*source +: 6] == DEST) begin
-            change_next = change_next | merged_change[12*source +: 12];
+          if (dest_high[8*source + HIGH] && dest_low[8*source + LOW]) begin
+            change_next = change_next | source_change[12*source +: 12];
           end
         end
       end
 
-      // Saturating balance, edge e+2
+      // Saturating balance, edge e+3
       assign sum = {balance[15], balance} + {{5{change[11]}}, change};
       assign balance_next = (sum[16] != sum[15]) ? {sum[16], {15{~sum[16]}}} : sum[15:0];
 
-      // Level, edge e+3
+      // Level, edge e+4
       always @(*) begin
         level_next = 3'd0;
         for (i = 1; i < 8; i = i + 1) begin
@@ -149,11 +193,17 @@ module voq_credit_tracker (
   endgenerate
 
   // REGISTER READ
+  // The index is registered here first, so the wire from the register block
+  // and the 64:1 select each get a cycle.
+  reg [5:0] read_select;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      read_select <= 6'd0;
       read_balance <= 16'd0;
     end else begin
-      read_balance <= balance_all[16*read_index +: 16];
+      read_select <= read_index;
+      read_balance <= balance_all[16*read_select +: 16];
     end
   end
 

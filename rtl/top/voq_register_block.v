@@ -37,6 +37,7 @@ module voq_register_block (
   localparam [2:0] TOP    = 3'd2;
   localparam [2:0] PIPE   = 3'd3;
   localparam [2:0] ACK    = 3'd4;
+  localparam [2:0] FETCH  = 3'd5;
 
   localparam [31:0] ID_VALUE = 32'h564F5100;
 
@@ -130,6 +131,8 @@ module voq_register_block (
   // After reset, a request is taken only once it has been seen low with the
   // synchronizer settled. A request that falls before the acknowledge
   // cancels the access, and a partition access still runs to its ack.
+  // A top access waits a cycle in FETCH, because the credit tracker takes
+  // two cycles from reg_addr to its balance read register.
   reg [2:0] state;
   reg       armed;
   reg       cancelled;
@@ -167,13 +170,20 @@ module voq_register_block (
           if (cancel) begin
             state <= IDLE;
           end else if (!access_pipe) begin
-            state <= TOP;
+            state <= FETCH;
           end else if (pipe_ready) begin
             reg_valid <= pipe_select;
             state <= PIPE;
           end else begin
             acknowledge <= 1'b1;
             state <= ACK;
+          end
+        end
+        FETCH: begin
+          if (cancel) begin
+            state <= IDLE;
+          end else begin
+            state <= TOP;
           end
         end
         TOP: begin

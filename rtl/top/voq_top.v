@@ -88,10 +88,13 @@ module voq_top (
   // RESETS
   // The synchronized core reset is registered once for the top's own logic
   // and once more beside each partition, which then leaves reset at edge 4.
+  // Each skid buffer has its own copy of its partition's reset register, so
+  // both fall and rise at the same edges and the ready gate stays local.
   wire       core_rst_sync_n;
   wire       fabric_rst_sync_n;
   reg        core_rst_top_n;
   reg  [7:0] pipe_rst_n;
+  reg  [7:0] skid_rst_n;
 
   voq_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -110,6 +113,7 @@ module voq_top (
   always @(posedge core_clk) begin
     core_rst_top_n <= core_rst_sync_n;
     pipe_rst_n <= {8{core_rst_top_n}};
+    skid_rst_n <= {8{core_rst_top_n}};
   end
 
   // PIPE BUSES
@@ -153,7 +157,7 @@ module voq_top (
     for (p = 0; p < 8; p = p + 1) begin : g_pipe
       voq_departure_buffer u_departure_buffer (
         .clk       (core_clk),
-        .rst_n     (pipe_rst_n[p]),
+        .rst_n     (skid_rst_n[p]),
         .init_done (init_done[p]),
         .in_valid  (dep_valid[p]),
         .in_ready  (dep_ready[p]),
