@@ -275,6 +275,7 @@ change freely while ready is low.
 
 Decisions are valid-only. ``dec_valid`` is high for exactly one cycle for each
 accepted arrival, with the decision word on ``dec_data`` in that cycle.
+``dec_data`` carries no meaning while ``dec_valid`` is low.
 
 Timing at the partition pins
 ----------------------------
@@ -291,9 +292,9 @@ Timing at the partition pins
    * - ``occ_sub`` carrying a departure accepted at edge a
      - between edges a+4 and a+5
    * - congestion level used by an arrival accepted at edge a
-     - ``cong_level`` between edges a+1 and a+2
+     - ``cong_level`` between edges a and a+1
    * - free buffer used by an arrival accepted at edge a
-     - ``occ_free`` between edges a+2 and a+3
+     - ``occ_free`` between edges a+1 and a+2
 
 ``occ_add`` and ``occ_sub`` are zero in every other cycle. Each departure's own
 cells are reported once, whatever happens to its decrement in the coalescing
@@ -317,12 +318,12 @@ sees departures that reached the partition at edge a or earlier, which is at lea
 one edge after their acceptance at the top.
 
 The shared-buffer figure that it compares against includes the admitted cells of
-arrivals accepted at edge a-4 or earlier, in every pipe, and the cells of
-departures accepted at the partition pins at edge a-4 or earlier. The occupancy
-lag is therefore 4 cycles.
+arrivals accepted at edge a-5 or earlier, in every pipe, and the cells of
+departures accepted at the partition pins at edge a-5 or earlier. The occupancy
+lag is therefore 5 cycles, the bound.
 
 A grant or a departure accepted at the top at edge e changes the congestion levels
-seen by arrivals accepted at edge e+2 or later.
+seen by arrivals accepted at edge e+4 or later.
 
 Ready
 -----
@@ -333,8 +334,9 @@ Ready
 - ``dep_ready`` is high when the walk has ended, the partition's ``core_rst_n`` is
   high, and at least three coalescing-buffer entries were free at the last edge.
 - At the top, ``arrK_ready`` is the partition's ``arr_ready``. ``depK_ready`` is
-  high when the skid buffer holds at most one departure at the last edge, the
-  partition's ``init_done`` is high, and that partition's reset input is high.
+  high when, at the last edge, the skid buffer held at most one departure and the
+  partition's ``init_done`` and reset input were both high, and that partition's
+  reset input is high now.
 
 Registers
 ---------
@@ -520,7 +522,7 @@ Outcomes where requests meet
    * - four or more VOQs of one bank taking arrivals in rotation, every cycle
      - that bank is never free: departures to it wait, ``dep_ready`` falls once the buffer is full, and a counter read of that bank ends with ERROR after 256 cycles
    * - configuration write during traffic
-     - takes effect for arrivals that reach the scheduling stage after the write's ack; the exact cycle is not part of the contract
+     - takes effect for arrivals that reach the scheduling stage after the write's ack, except ``CONG_THRESH``, which reaches the credit tracker's copy one cycle after the register block performs it and moves the levels one cycle later; the exact cycle is not part of the contract
    * - counter word going below zero
      - each field saturates at zero, and ``STATUS`` bit 0 is set
    * - ``COUNTER_HI`` without a ``COUNTER_LO`` before it
@@ -549,7 +551,7 @@ goes on.
 Let edge 0 be the first ``core_clk`` edge that samples the top's ``core_rst_n``
 high after a reset. The partitions sample their reset input high from edge 4,
 ``init_done`` and ``arrK_ready`` rise after edge 134, and the first arrival can be
-accepted at edge 135. When ``core_rst_n`` is sampled low at edge 0, the partitions'
+accepted at edge 135. ``depK_ready`` rises one edge later, after edge 135. When ``core_rst_n`` is sampled low at edge 0, the partitions'
 reset inputs are low after edge 3, every ready is low from then on, and no transfer
 is accepted from edge 4. The partitions are cleared at edge 4, so arrivals
 accepted at edges -1 to 3 get no decision, and those accepted at edge -2 or earlier

@@ -97,10 +97,10 @@ moves one stage a cycle, and none ever waits.
      - port registers for the arrival and the departure; bank and row decode
    * - P1
      - 1 to 2
-     - port schedule; coalescing-buffer lookup, take, merge and allocation; read addresses to the banks; congestion level (64:1 select) and class shift lookup
+     - port schedule; coalescing-buffer lookup, take, merge and allocation; read addresses to the banks; congestion level (64:1 select from the level bus registered at the pins) and class shift lookup
    * - P2
      - 2 to 3
-     - read data selected by bank; forwarding from the results of two and three cycles back; taken pending decrement merged; threshold and signed limit registered
+     - read data selected by bank; forwarding from the results of two and three cycles back; taken pending decrement merged; threshold from the free figure registered at the pins; signed limit registered
    * - P3
      - 3 to 4
      - select between the P2 word and last cycle's results, compare, admit and update; decision, occupancy deltas and write data registered
@@ -224,30 +224,43 @@ cells fits the 8-bit field, where a coalesced decrement would not.
 The top keeps the shared counter in the occupancy hub at mid-height:
 
 - edge a+5: the eight reports are summed into a registered total of added and of
-  removed cells;
-- edge a+6: ``SHARED_USED`` and each ``PIPE_USED[K]`` are updated, saturating at
+  removed cells, and each pipe's reports are registered as they come;
+- edge a+6: ``SHARED_USED`` and each ``PIPE_USED[K]`` (from its own registered
+  reports) are updated, saturating at
   zero, and ``free = BUF_SIZE - SHARED_USED`` (zero when negative) is registered and
   broadcast on ``occ_free``;
-- P2 of a later arrival registers its limit from that ``free``.
+- each partition registers ``occ_free`` at its pins;
+- P2 of a later arrival registers its limit from that copy.
 
-Four registers stand between a decision and the compare that sees it: the
-partition's delta register, the top's sum register, the shared counter and the P2
-limit register. An arrival accepted at edge a sees the occupancy of arrivals
-accepted at edge a-4 or earlier, a lag of 4 cycles against the 5-cycle bound. The
-spare cycle is kept for one pipeline register on the longest wire.
+Five registers stand between a decision and the compare that sees it: the
+partition's delta register, the top's sum register, the shared counter, the
+partition's input register and the P2 limit register. An arrival accepted at edge a
+sees the occupancy of arrivals accepted at edge a-5 or earlier, a lag of 5 cycles,
+the bound. The plan kept the fifth cycle for a register on the longest wire, and
+the first top placement showed that it is needed: the wire from the hub to pipe 0
+took 760 ps and the partition's threshold logic 660 ps, against one 1,081 ps cycle
+(run t04). The partition registers the figure at its pins, so the wire and the
+threshold logic each get a cycle. The congestion levels are registered at the
+partition pins for the same reason (900 ps of wire from the north band to pipe 7).
 
 The credit tracker in the north band keeps a signed 16-bit balance for each of the
 64 destinations:
 
 - edge e: a grant (``crd_valid``) and the departures accepted at the top pins are
   registered;
-- edge e+1: each destination's change, the grant minus the cells of every one of the
-  eight departures to it, is registered;
-- edge e+2: the balance is updated, saturating at -32768 and 32767;
-- edge e+3: ``level[d]``, the number of thresholds i = 1 to 7 with
+- edges e+1 and e+2: each destination's change, the grant minus the cells of every
+  one of the eight departures to it, is formed in two registered steps;
+- edge e+3: the balance is updated, saturating at -32768 and 32767;
+- edge e+4: ``level[d]``, the number of thresholds i = 1 to 7 with
   ``balance[d] < CONG_THRESH[i]``, is registered and broadcast on ``cong_level``.
+  The tracker compares against its own registered copy of the thresholds, so the
+  register block in the south band is not on this path. The copy follows the
+  ``CONG_THRESH`` registers one cycle later, so a write reaches ``cong_level`` two
+  cycles after the register block performs it, long before the AHB transfer
+  completes.
 
-An arrival accepted at edge e+2 or later sees the new level. After reset every
+The partitions register the level bus at their pins, so an arrival accepted at edge
+e+4 or later sees the new level. After reset every
 threshold is -32768, so every level is 0.
 
 Departure skid buffers
@@ -257,8 +270,10 @@ Each pipe's departures are registered once in a two-entry skid buffer beside the
 north pins, so the 555 ps input budget covers only the pin and the partition gets a
 whole cycle. The buffer presents its oldest entry to the partition, which takes it
 when ``dep_ready`` is high. ``depK_ready`` is registered from the buffer's fill
-level, then gated with the partition's ``init_done`` and with the partition's reset
-input. A skid buffer is reset with its partition's delayed reset. A departure
+level, then gated with the partition's ``init_done`` registered in the north band
+and with a copy of the partition's reset register placed there. ``init_done``
+comes from as far as pipe 7, so it is registered before it meets the 555 ps output
+budget. A skid buffer is reset with its partition's delayed reset. A departure
 accepted at the top at edge e reaches the partition at edge e+1 at the earliest.
 
 Register block and AHB-Lite slave
@@ -273,7 +288,9 @@ high. Both are qualified by the synchronized level. The register block holds
 ``BUF_SIZE`` and ``CONG_THRESH``, reads the status of the occupancy hub and credit
 tracker, and drives the register bus to the partitions, where ``ALPHA`` and
 ``STATUS`` live beside their users. ``INIT_STATUS`` and the ``init_done`` check of
-a pipe access use ``init_done`` registered once in the top.
+a pipe access use ``init_done`` registered once in the top. A top-register access
+takes one more core cycle than a plain register read, because the credit tracker
+registers the ``CREDIT_BALANCE`` index beside the balances before its 64:1 select.
 
 An access runs as follows.
 
@@ -298,7 +315,8 @@ samples its reset high from edge 3, one edge before the partitions. Every functi
 synchronous reset, because the ASAP7 scan flops have no asynchronous one. The reset
 synchronizers are not scanned, and in test mode they pass the pin straight through.
 
-Each ready output is gated with the partition's reset input itself. A registered
+Each ready output is gated with the partition's reset input itself (``depK_ready``
+with the copy of that reset register beside its skid buffer). A registered
 ready would still be high in the first cycle of reset, and the transfer it accepted
 would be cleared by the same edge.
 
@@ -380,10 +398,10 @@ mid-height register to the farthest partition, at most about 700 um.
      - 600 ps
    * - ``cong_level`` in
      - level register in the north band
-     - 450 ps
+     - 700 ps
    * - ``occ_free`` in
      - free register in the hub
-     - 350 ps
+     - 700 ps
    * - ``occ_add``, ``occ_sub`` out
      - eight-way sum register in the hub
      - 650 ps

@@ -23,6 +23,7 @@ package voq_model_pkg;
     bit [31:0] skid_entry [8][2];
     int        skid_count [8];
     bit        skid_ready [8];
+    bit [7:0]  init_done_top;     // init_done registered in the top
 
     // CREDIT TRACKER
     bit        grant_valid;
@@ -30,7 +31,8 @@ package voq_model_pkg;
     bit [9:0]  grant_count;
     bit        taken_valid [8];
     bit [31:0] taken_word [8];
-    int        change [64];
+    int        change_first [64];    // two registered steps of each change
+    int        change_second [64];
     int        balance [64];
     bit [2:0]  level [64];
 
@@ -70,6 +72,7 @@ package voq_model_pkg;
         skid_entry[k][0] = '0;
         skid_entry[k][1] = '0;
       end
+      init_done_top = '0;
       arr_ready = '0;
       dep_ready = '0;
       dec_valid = '0;
@@ -90,7 +93,8 @@ package voq_model_pkg;
         pipe_used[k] = 0;
       end
       for (int d = 0; d < 64; d++) begin
-        change[d] = 0;
+        change_first[d] = 0;
+        change_second[d] = 0;
         balance[d] = 0;
         level[d] = '0;
       end
@@ -113,6 +117,7 @@ package voq_model_pkg;
                        bit crd_valid_in, bit [5:0] crd_dest_in, bit [9:0] crd_count_in);
       bit [191:0] level_bus;
       bit [7:0]   pipe_dep_ready;
+      bit [7:0]   init_done_now;
       int         occ_add_now [8];
       int         occ_sub_now [8];
       int         used_next;
@@ -125,6 +130,7 @@ package voq_model_pkg;
         dep_entered[k] = skid_count[k] > 0 && pipe_dep_ready[k];
         occ_add_now[k] = pipe[k].occ_add;
         occ_sub_now[k] = pipe[k].occ_sub;
+        init_done_now[k] = pipe[k].init_done;
       end
       for (int d = 0; d < 64; d++) level_bus[3 * d +: 3] = level[d];
 
@@ -175,12 +181,13 @@ package voq_model_pkg;
         // credit tracker
         for (int d = 0; d < 64; d++) begin
           level[d] = level_of(balance[d]);
-          balance[d] = balance[d] + change[d];
+          balance[d] = balance[d] + change_second[d];
           if (balance[d] > 32767) balance[d] = 32767;
           if (balance[d] < -32768) balance[d] = -32768;
-          change[d] = (grant_valid && grant_dest == d) ? int'(grant_count) : 0;
+          change_second[d] = change_first[d];
+          change_first[d] = (grant_valid && grant_dest == d) ? int'(grant_count) : 0;
           for (int k = 0; k < 8; k++)
-            if (taken_valid[k] && taken_word[k][8:3] == d) change[d] -= int'(taken_word[k][16:9]);
+            if (taken_valid[k] && taken_word[k][8:3] == d) change_first[d] -= int'(taken_word[k][16:9]);
         end
         grant_valid = crd_valid_in;
         grant_dest = crd_dest_in;
@@ -190,6 +197,8 @@ package voq_model_pkg;
           taken_word[k] = dep_data_in[k];
         end
       end
+
+      init_done_top = init_done_now;
 
       // reset pipeline
       if (!rst_pin) edges_since_reset = -1;
@@ -202,7 +211,7 @@ package voq_model_pkg;
       // ports for the next cycle
       for (int k = 0; k < 8; k++) begin
         arr_ready[k] = pipe[k].init_done && pipe_reset_n;
-        dep_ready[k] = skid_ready[k] && pipe[k].init_done && pipe_reset_n;
+        dep_ready[k] = skid_ready[k] && init_done_top[k] && pipe_reset_n;
         dec_valid[k] = pipe[k].dec_valid;
         dec_data[k] = pipe[k].dec_data;
         dec_cells[k] = pipe[k].dec_cells;
@@ -215,11 +224,7 @@ package voq_model_pkg;
       if (offset == 14'h004) return {10'd0, buf_size};
       if (offset == 14'h008) return {9'd0, shared_used[22:0]};
       if (offset == 14'h00C) return {10'd0, free[21:0]};
-      if (offset == 14'h010) begin
-        bit [7:0] done;
-        for (int k = 0; k < 8; k++) done[k] = pipe[k].init_done;
-        return {24'd0, done};
-      end
+      if (offset == 14'h010) return {24'd0, init_done_top};
       if (offset >= 14'h020 && offset <= 14'h03C) return {9'd0, pipe_used[offset[4:2]][22:0]};
       if (offset >= 14'h040 && offset <= 14'h058) return {16'd0, cong_thresh[(offset - 14'h040) / 4 + 1]};
       if (offset >= 14'h100 && offset <= 14'h1FC) return {16'd0, balance[offset[7:2]][15:0]};

@@ -32,6 +32,10 @@ package voq_partition_model_pkg;
     bit        dep_valid [3];
     bit [31:0] dep_word [3];
 
+    // INPUTS REGISTERED AT THE PINS
+    bit [191:0] level_pins;
+    bit [21:0]  free_pins;
+
     // RESULTS
     bit        result_valid;      // P3 compare, before its register
     bit [15:0] result_word;
@@ -94,6 +98,8 @@ package voq_partition_model_pkg;
           recent_voq[s][l] = '0;
         end
       end
+      level_pins = '0;
+      free_pins = '0;
       result_valid = 1'b0;
       result_word = '0;
       result_cells = '0;
@@ -318,12 +324,12 @@ package voq_partition_model_pkg;
       occ_add = result_add;
       occ_sub = result_sub;
 
-      decide(free);
+      decide(free_pins);
       schedule();
 
       arr_valid[2] = arr_valid[1];
       arr_word[2] = arr_word[1];
-      arr_level[2] = levels[3 * arr_word[1][8:3] +: 3];
+      arr_level[2] = level_pins[3 * arr_word[1][8:3] +: 3];
       arr_alpha[2] = alpha[arr_word[1][2:0]];
       arr_valid[1] = arr_valid[0];
       arr_word[1] = arr_word[0];
@@ -336,6 +342,9 @@ package voq_partition_model_pkg;
       dep_word[1] = dep_word[0];
       dep_valid[0] = dep_take;
       dep_word[0] = dep_in;
+
+      level_pins = levels;
+      free_pins = free;
     endfunction
 
   endclass

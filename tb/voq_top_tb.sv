@@ -955,7 +955,10 @@ module voq_top_tb;
     judge = 1'b1;
     wait_ready();
     expect_value("edge of the first accepted arrival", model.edges_since_reset + 1, 135);
-    cycles(2);
+    expect_value("model depK_ready with the first arrK_ready", model.dep_ready, 0);
+    cycles(1);
+    expect_value("model depK_ready one edge later", model.dep_ready, 8'hFF);
+    cycles(1);
   endtask
 
   // Decisions of pipe k that appeared since a mark
@@ -1031,13 +1034,15 @@ module voq_top_tb;
     if (worst_latency > 7) mismatch($sformatf("decision latency %0d above 7", worst_latency));
   endtask
 
-  // OCCUPANCY LAG PROBE
+  // OCCUPANCY AND CONGESTION LAG PROBES
   task automatic test_lag();
     int mark [8];
     int first_edge;
     int lag;
     int dep_edge;
     int dep_lag;
+    int grant_edge;
+    int level_lag;
     bring_up();
     phase = "lag setup";
     set_alpha_all(0, 0);
@@ -1067,7 +1072,7 @@ module voq_top_tb;
                              k, decision_log[k][i].accepted - first_edge));
     $display("FIGURE occupancy_lag_cycles %0d", lag);
     if (lag > 5) mismatch($sformatf("occupancy lag %0d above 5", lag));
-    expect_value("occupancy lag against the specification", lag, 4);
+    expect_value("occupancy lag against the specification", lag, 5);
 
     // Departure side, the buffer stays exhausted until the large departure is seen
     phase = "lag probe, departure";
@@ -1087,7 +1092,47 @@ module voq_top_tb;
         if (decision_log[k][i].word[9] && decision_log[k][i].accepted - dep_edge < dep_lag)
           dep_lag = decision_log[k][i].accepted - dep_edge;
     $display("INFO a departure accepted at the top pins is first seen by arrivals accepted %0d cycles later", dep_lag);
-    expect_value("departure lag from the top pins", dep_lag, 5);
+    expect_value("departure lag from the top pins", dep_lag, 6);
+
+    // Congestion side, a one-cell grant lifts destination 30 from level 7 to 0 and a departure drops it back
+    phase = "lag probe, congestion level";
+    set_free(1000);
+    for (int i = 1; i <= 7; i++) set_thresh(i, 1);
+    cycles(8);
+    expect_value("model level of destination 30 before the grant", model.level[30], 7);
+    for (int k = 0; k < 8; k++) mark[k] = log_mark(k);
+    @(tick);
+    grant_edge = core_cycle + 1;
+    grant(30, 1);
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 8; k++) arrive(k, voq_of(30, k), 1);
+      @(tick);
+    end
+    wait_quiet();
+    level_lag = 1000;
+    for (int k = 0; k < 8; k++)
+      for (int i = mark[k]; i < decision_log[k].size(); i++)
+        if (decision_log[k][i].word[15:13] == 0 && decision_log[k][i].accepted - grant_edge < level_lag)
+          level_lag = decision_log[k][i].accepted - grant_edge;
+    $display("INFO a grant accepted at the top pins is first seen by arrivals accepted %0d cycles later", level_lag);
+    expect_value("grant lag from the top pins", level_lag, 4);
+
+    for (int k = 0; k < 8; k++) mark[k] = log_mark(k);
+    @(tick);
+    dep_edge = core_cycle + 1;
+    depart(0, voq_of(30, 0), 1);
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 8; k++) arrive(k, voq_of(30, k), 1);
+      @(tick);
+    end
+    wait_quiet();
+    level_lag = 1000;
+    for (int k = 0; k < 8; k++)
+      for (int i = mark[k]; i < decision_log[k].size(); i++)
+        if (decision_log[k][i].word[15:13] == 7 && decision_log[k][i].accepted - dep_edge < level_lag)
+          level_lag = decision_log[k][i].accepted - dep_edge;
+    $display("INFO a departure changes the congestion level for arrivals accepted %0d cycles later", level_lag);
+    expect_value("departure level lag from the top pins", level_lag, 4);
   endtask
 
   // R1 PACKETS LARGER THAN THE THRESHOLD
