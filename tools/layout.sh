@@ -38,6 +38,6 @@ flow $(for step in "$@"; do echo do-$step; done)
 results=$(ls -d "$work"/results/*/*/base)
 logs=$(ls -d "$work"/logs/*/*/base)
 case $last in
-  1_*|*.sdc) ;;
+  1_*|*.sdc|6_report|gds) ;;
   *) ODB=$results/$last.odb DEF=$results/$last.def /usr/local/bin/laypnr -exit "$(dirname "$0")/write_def.tcl" > "$logs/$last.def.log" 2>&1 ;;
 esac
