@@ -375,25 +375,29 @@ module voq_partition #(
   );
 
   // DECISION AND OCCUPANCY
-  // The mark bit and reason 3 belong to the final revision.
-  reg  [14:0]  decision;
+  // The mark bit belongs to the final revision. The base registers it as zero, so the
+  // decision port keeps one timing arc per bit in both revisions.
+  wire         mark_p4;
+  reg  [15:0]  decision;
+
+  assign mark_p4 = 1'b0;
   reg  [7:0]   departure_cells_p3;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       dec_valid <= 1'b0;
-      decision <= 15'd0;
+      decision <= 16'd0;
       departure_cells_p3 <= 8'd0;
       occ_sub <= 8'd0;
     end else begin
       dec_valid <= lane_update_p4[0];
-      decision <= {level_p4, reason_p4, admit_p4, lane_voq_p4[8:0]};
+      decision <= {level_p4, reason_p4, mark_p4, admit_p4, lane_voq_p4[8:0]};
       departure_cells_p3 <= departure_cells_p2 & {8{departure_valid_p2}};
       occ_sub <= departure_cells_p3;
     end
   end
 
-  assign dec_data = {decision[14:10], 1'b0, decision[9:0]};
+  assign dec_data = decision;
 
   // REGISTERS
   voq_registers u_registers (
