@@ -1,0 +1,351 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR = /tmp
+STAGE = scripts/run_stage.sh
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: synth-partition place-partition equivalence-partition early-partition signoff-early-partition views-partition
+.PHONY: check-floorplan check-floorplan-fails
+.PHONY: synth-top early-top signoff-early-top place-top check-top-floorplan check-top-floorplan-fails images ci
+
+# PARTITION
+PARTITION         = build/flow/voq_partition
+PARTITION_RTL     = $(sort $(wildcard rtl/partition/*.v)) rtl/common/voq_clock_gate.v rtl/common/voq_sram_128x64.v
+PARTITION_CONFIG  = flow/partition/config.mk
+PARTITION_RESULTS = $(PARTITION)/results/asap7/voq_partition/base
+PARTITION_REPORTS = $(PARTITION)/reports/asap7/voq_partition/base
+PARTITION_NETLIST = $(PARTITION)/synth/voq_partition.v
+PARTITION_SDC     = $(PARTITION)/flow.sdc
+PARTITION_SCAN    = constraints/voq_partition_scan.sdc
+PARTITION_VIEWS   = $(PARTITION)/views
+
+PARTITION_COMMON          = $(PARTITION_CONFIG) $(PARTITION_SCAN) flow/common/parasitics.tcl
+PARTITION_FLOORPLAN_HOOKS = flow/partition/floorplan.mk flow/partition/floorplan.tcl flow/common/scan_swap.tcl
+PARTITION_MACRO_HOOKS     = flow/partition/floorplan.mk flow/partition/macros.tcl flow/common/check_macros.tcl
+PARTITION_TAP_HOOKS       = flow/partition/floorplan.mk flow/common/tapcell.tcl
+PARTITION_PDN_HOOKS       = flow/partition/floorplan.mk flow/partition/pdn.tcl flow/common/check_supplies.tcl
+PARTITION_SCAN_HOOKS      = flow/partition/place.mk flow/partition/scan_stitch.tcl
+PARTITION_PLACE_HOOKS     = flow/partition/place.mk flow/common/check_constraints.tcl
+PARTITION_RESIZE_HOOKS    = flow/partition/place.mk
+PARTITION_DETAIL_HOOKS    = flow/partition/place.mk flow/common/check_placement.tcl flow/common/check_macros.tcl
+
+# TOP
+TOP         = build/flow/voq_top
+TOP_RTL     = $(sort $(wildcard rtl/common/*.v rtl/top/*.v))
+TOP_CONFIG  = flow/top/config.mk
+TOP_RESULTS = $(TOP)/results/asap7/voq_top/base
+TOP_REPORTS = $(TOP)/reports/asap7/voq_top/base
+TOP_NETLIST = $(TOP)/synth/voq_top.v
+TOP_SDC     = $(TOP)/flow.sdc
+TOP_SCAN    = constraints/voq_top_scan.sdc
+TOP_BLOCKS  = $(PARTITION_VIEWS)/voq_partition_slow.lib $(PARTITION_VIEWS)/voq_partition.lef
+
+TOP_COMMON          = $(TOP_CONFIG) $(TOP_SCAN) flow/common/parasitics.tcl $(TOP_BLOCKS) $(PARTITION_VIEWS)/voq_partition_fast.lib
+TOP_FLOORPLAN_HOOKS = flow/top/floorplan.mk flow/common/scan_swap.tcl
+TOP_MACRO_HOOKS     = flow/top/floorplan.mk flow/top/macros.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/regions.tcl \
+                      flow/common/check_macros.tcl
+TOP_TAP_HOOKS       = flow/top/floorplan.mk flow/common/tapcell.tcl
+TOP_PDN_HOOKS       = flow/top/floorplan.mk flow/top/pdn.tcl flow/common/check_supplies.tcl
+TOP_SCAN_HOOKS      = flow/top/place.mk flow/top/scan_stitch.tcl
+TOP_PLACE_HOOKS     = flow/top/place.mk flow/top/long_nets.tcl flow/common/check_constraints.tcl
+TOP_RESIZE_HOOKS    = flow/top/place.mk flow/top/release.tcl flow/top/repair.tcl
+TOP_DETAIL_HOOKS    = flow/top/place.mk flow/common/check_placement.tcl flow/common/check_macros.tcl
+
+# PLACEMENT STEPS
+# $(call place,NAME) takes a level from its netlist to detailed placement and reports its timing. Each step
+# runs again only when the content of its inputs changes: the last database and constraints, its hooks and
+# settings, and what every step reads.
+define place
+	mkdir -p $($(1)_RESULTS)
+	cp $($(1)_NETLIST) $($(1)_RESULTS)/1_2_yosys.v
+	cp $($(1)_SDC) $($(1)_RESULTS)/1_2_yosys.sdc
+	$(STAGE) $($(1)_RESULTS)/1_synth.stamp $($(1)_RESULTS)/1_synth.odb \
+	  $($(1)_RESULTS)/1_2_yosys.v $($(1)_RESULTS)/1_2_yosys.sdc $($(1)_COMMON) flow/common/check_sdc.tcl -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),1_synth)
+	$(STAGE) $($(1)_RESULTS)/2_1_floorplan.stamp $($(1)_RESULTS)/2_1_floorplan.def \
+	  $($(1)_RESULTS)/1_synth.odb $($(1)_RESULTS)/1_synth.sdc $($(1)_COMMON) $($(1)_FLOORPLAN_HOOKS) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),2_1_floorplan)
+	$(STAGE) $($(1)_RESULTS)/2_2_floorplan_macro.stamp $($(1)_RESULTS)/2_2_floorplan_macro.def \
+	  $($(1)_RESULTS)/2_1_floorplan.odb $($(1)_RESULTS)/2_1_floorplan.sdc $($(1)_COMMON) $($(1)_MACRO_HOOKS) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),2_2_floorplan_macro)
+	$(STAGE) $($(1)_RESULTS)/2_3_floorplan_tapcell.stamp $($(1)_RESULTS)/2_3_floorplan_tapcell.def \
+	  $($(1)_RESULTS)/2_2_floorplan_macro.odb $($(1)_RESULTS)/2_1_floorplan.sdc $($(1)_COMMON) $($(1)_TAP_HOOKS) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),2_3_floorplan_tapcell)
+	$(STAGE) $($(1)_RESULTS)/2_floorplan.stamp $($(1)_RESULTS)/2_floorplan.def \
+	  $($(1)_RESULTS)/2_3_floorplan_tapcell.odb $($(1)_RESULTS)/2_1_floorplan.sdc $($(1)_COMMON) $($(1)_PDN_HOOKS) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),2_4_floorplan_pdn 2_floorplan.sdc 2_floorplan)
+	$(STAGE) $($(1)_RESULTS)/3_1_place_gp_skip_io.stamp $($(1)_RESULTS)/3_1_place_gp_skip_io.def \
+	  $($(1)_RESULTS)/2_floorplan.odb $($(1)_RESULTS)/2_floorplan.sdc $($(1)_COMMON) $($(1)_SCAN_HOOKS) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),3_1_place_gp_skip_io)
+	$(STAGE) $($(1)_RESULTS)/3_2_place_iop.stamp $($(1)_RESULTS)/3_2_place_iop.def \
+	  $($(1)_RESULTS)/3_1_place_gp_skip_io.odb $($(1)_RESULTS)/2_floorplan.sdc $($(1)_COMMON) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),3_2_place_iop)
+	$(STAGE) $($(1)_RESULTS)/3_3_place_gp.stamp $($(1)_RESULTS)/3_3_place_gp.def \
+	  $($(1)_RESULTS)/3_2_place_iop.odb $($(1)_RESULTS)/2_floorplan.sdc $($(1)_COMMON) $($(1)_PLACE_HOOKS) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),3_3_place_gp)
+	$(STAGE) $($(1)_RESULTS)/3_4_place_resized.stamp $($(1)_RESULTS)/3_4_place_resized.def \
+	  $($(1)_RESULTS)/3_3_place_gp.odb $($(1)_RESULTS)/2_floorplan.sdc $($(1)_COMMON) $($(1)_RESIZE_HOOKS) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),3_4_place_resized)
+	$(STAGE) $($(1)_RESULTS)/3_place.stamp $($(1)_RESULTS)/3_place.def \
+	  $($(1)_RESULTS)/3_4_place_resized.odb $($(1)_RESULTS)/2_floorplan.sdc $($(1)_COMMON) $($(1)_DETAIL_HOOKS) -- \
+	  $(call layout,$($(1)_CONFIG),$($(1)),3_5_place_dp 3_place.sdc 3_place)
+	$(STAGE) $($(1))/timing.stamp $($(1)_REPORTS)/3_place_timing.rpt \
+	  $($(1)_RESULTS)/3_place.odb $($(1)_RESULTS)/3_place.sdc flow/common/report_timing.tcl -- \
+	  REPORT_STAGE=3_place $(call layout_script,$($(1)_CONFIG),$($(1)),flow/common/report_timing.tcl) '>' $($(1))/timing.log '2>&1'
+	head -3 $($(1)_REPORTS)/3_place_timing.rpt
+endef
+
+# PARTITION TARGETS
+synth-partition:
+	mkdir -p $(PARTITION)
+	$(STAGE) $(PARTITION)/synth.stamp $(PARTITION_NETLIST) \
+	  $(PARTITION_RTL) constraints/voq_partition_func.sdc tools/synth.tcl tools/tools.mk -- \
+	  $(call synthesize,voq_partition,$(PARTITION)/synth,constraints/voq_partition_func.sdc,$(PARTITION_RTL))
+
+# The flow times the scan enable as a plain input, so its constraints are the functional ones and the flow's file.
+$(PARTITION_SDC): constraints/voq_partition_func.sdc constraints/voq_partition_flow.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+place-partition: export NETLIST = $(PARTITION_NETLIST)
+place-partition: export SDC = $(PARTITION_SDC)
+place-partition: export SCAN_SDC = $(PARTITION_SCAN)
+place-partition: synth-partition $(PARTITION_SDC)
+	$(call place,PARTITION)
+	cp $(PARTITION_RESULTS)/3_place.def $(PARTITION)/voq_partition.placed.def
+
+equivalence-partition: place-partition
+	$(call write_netlist,$(PARTITION_RESULTS)/3_place.odb,$(PARTITION)/voq_partition.placed.v)
+	$(call equivalence,$(PARTITION)/equivalence,voq_partition,$(PARTITION)/voq_partition.placed.v,$(PARTITION)/synth/stages,$(PARTITION_RTL))
+	tail -1 $(PARTITION)/equivalence/run.log
+
+# The placed DEF that sign-off's early run reads.
+early-partition: place-partition
+	ls -l $(PARTITION)/voq_partition.placed.def
+
+signoff-early-partition: early-partition
+	signoff run signoff/voq_partition.toml --early $(PARTITION)/voq_partition.placed.def
+
+# FLOORPLAN CHECK
+# The target is the final revision's 52%; a band of 5 um of rows stands along every macro pin edge.
+FLOORPLAN_CHECK = LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
+	  SETTINGS="$(PARTITION_CONFIG) flow/partition/floorplan.mk flow/partition/place.mk" \
+	  MAX_UTILIZATION=0.52 MIN_PIN_BAND=5 \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place-partition
+	DEF=$(PARTITION_RESULTS)/3_place.def $(FLOORPLAN_CHECK)
+
+# The wrong floorplan must fail, and on each of the faults put into it.
+check-floorplan-fails:
+	mkdir -p $(PARTITION)
+	! DEF=tests/cases/floorplan_wrong.def $(FLOORPLAN_CHECK) > $(PARTITION)/floorplan_wrong.log 2>&1
+	for check in pin_layers supply_pins outline orientation halo south_edge bank_pair row_width pin_sides chains chain_cover; do \
+	  grep -q "^FAIL  $$check:" $(PARTITION)/floorplan_wrong.log || { echo "$$check did not fail"; exit 1; }; \
+	done
+	grep '^FAIL' $(PARTITION)/floorplan_wrong.log
+
+# PARTITION VIEWS
+# LEF and one timing view a corner of the placed partition, from constraints without driving cells.
+views-partition: export NETLIST = $(PARTITION_NETLIST)
+views-partition: export SDC = $(PARTITION_SDC)
+views-partition: export SCAN_SDC = $(PARTITION_SCAN)
+views-partition: place-partition
+	mkdir -p $(PARTITION_VIEWS)
+	grep -hv set_driving_cell $(PARTITION_SDC) $(PARTITION_SCAN) > $(PARTITION_VIEWS)/views.sdc
+	for corner in slow fast typical; do \
+	  $(STAGE) $(PARTITION_VIEWS)/$$corner.stamp $(PARTITION_VIEWS)/voq_partition_$$corner.lib \
+	    $(PARTITION_RESULTS)/3_place.odb $(PARTITION_VIEWS)/views.sdc flow/common/write_views.tcl -- \
+	    VIEW_CORNER=$$corner VIEW_STAGE=3_place VIEW_SDC=$(abspath $(PARTITION_VIEWS))/views.sdc VIEW_FOLDER=$(abspath $(PARTITION_VIEWS)) \
+	    $(call layout_script,$(PARTITION_CONFIG),$(PARTITION),flow/common/write_views.tcl) '>' $(PARTITION_VIEWS)/$$corner.log '2>&1' || exit 1; \
+	done
+
+# TOP TARGETS
+synth-top: views-partition
+	mkdir -p $(TOP)
+	$(STAGE) $(TOP)/synth.stamp $(TOP_NETLIST) \
+	  $(TOP_RTL) constraints/voq_top_func.sdc tools/synth.tcl tools/tools.mk $(TOP_BLOCKS) -- \
+	  $(call synthesize,voq_top,$(TOP)/synth,constraints/voq_top_func.sdc,$(TOP_RTL),$(TOP_BLOCKS))
+
+# The placed DEF that sign-off's early run reads; it holds the scan ports that the constraints name.
+early-top: place-top
+	ls -l $(TOP_RESULTS)/3_place.def
+
+signoff-early-top: early-top
+	signoff run signoff/voq_top.toml --early $(TOP_RESULTS)/3_place.def
+
+$(TOP_SDC): constraints/voq_top_func.sdc constraints/voq_top_flow.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+place-top: export NETLIST = $(TOP_NETLIST)
+place-top: export SDC = $(TOP_SDC)
+place-top: export SCAN_SDC = $(TOP_SCAN)
+place-top: export PARTITION_VIEWS := $(abspath $(PARTITION_VIEWS))
+place-top: synth-top $(TOP_SDC)
+	$(call place,TOP)
+
+# TOP FLOORPLAN CHECK
+TOP_FLOORPLAN_CHECK = TOP_LAYER=M7 MIN_WEST_MARGIN=14 MAX_CHANNEL=12 PARTITIONS=8 \
+	  openroad -no_splash -exit scripts/check_top_floorplan.tcl
+TECH_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+check-top-floorplan: place-top
+	DEF=$(TOP_RESULTS)/3_place.def LEFS="$(TECH_LEFS) $(PARTITION_VIEWS)/voq_partition.lef" \
+	  SETTINGS="$(TOP_CONFIG) flow/top/floorplan.mk flow/top/place.mk" $(TOP_FLOORPLAN_CHECK)
+
+# The wrong top floorplan brings its own partition outline and settings, and must fail on every check but the count.
+check-top-floorplan-fails:
+	mkdir -p $(TOP)
+	! DEF=tests/cases/top_floorplan_wrong.def LEFS="$(TECH_LEFS) tests/cases/top_floorplan_wrong.lef" \
+	  SETTINGS=tests/cases/top_floorplan_wrong.mk $(TOP_FLOORPLAN_CHECK) > $(TOP)/floorplan_wrong.log 2>&1
+	for check in layers pin_layers wire_layers orientation column west_margin pipe_order channels taps pin_sides pin_levels; do \
+	  grep -q "^FAIL  $$check:" $(TOP)/floorplan_wrong.log || { echo "$$check did not fail"; exit 1; }; \
+	done
+	grep '^FAIL' $(TOP)/floorplan_wrong.log
+
+# PICTURES
+# The placed partition, and the north end of the placed top with the credit tracker, both without the supply
+# grid, which would hide the cells.
+images: place-partition place-top
+	mkdir -p build/images
+	DEF=$(PARTITION_RESULTS)/3_place.def LEFS="$(TECH_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef" IMAGE=build/images/voq_partition_placed.png \
+	  WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > build/images/voq_partition_placed.log 2>&1
+	DEF=$(TOP_RESULTS)/3_place.def LEFS="$(TECH_LEFS) $(PARTITION_VIEWS)/voq_partition.lef" IMAGE=build/images/voq_top_placed.png \
+	  WIDTH=780 AREA="0 600 193.32 766.26" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > build/images/voq_top_placed.log 2>&1
+	ls -l build/images/*.png
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks at both levels, both levels through placement, the partition's equivalence,
+# sign-off's early run on both placed DEFs, and the floorplan checks of both levels.
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+CI_STEPS = function-partition function-top synth-partition place-partition equivalence-partition early-partition check-floorplan check-floorplan-fails \
+	views-partition synth-top place-top early-top check-top-floorplan check-top-floorplan-fails
+
+ci:
+	CI_STEPS="$(CI_STEPS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) PARTITION_EARLY_DEF=$(PARTITION)/voq_partition.placed.def TOP_EARLY_DEF=$(TOP_RESULTS)/3_place.def \
+	  scripts/ci.sh
+
+# PARTITION CLOCK TREE AND ROUTING
+# Each stage keeps its database and a DEF, and runs again only when the content of its inputs changes. The
+# stages after placement read route.mk, which adds their settings to the partition's own.
+PARTITION_CPUS         = 0-7
+PARTITION_ROUTE_CONFIG = flow/partition/route.mk
+PARTITION_ROUTE_COMMON = $(PARTITION_COMMON) $(PARTITION_ROUTE_CONFIG) flow/common/pin_tracks.tcl
+PARTITION_CTS_HOOKS    = flow/common/clock_tree.tcl flow/common/clock_tree_repair.tcl $(PARTITION_SDC)
+PARTITION_CTS_VIEWS    = $(PARTITION)/cts_views
+PARTITION_ROUTED_VIEWS = $(PARTITION)/routed_views
+PARTITION_STAGE        = taskset -c $(PARTITION_CPUS) $(STAGE)
+partition_steps        = $(call layout,$(PARTITION_ROUTE_CONFIG),$(PARTITION),$(1))
+
+.PHONY: cts-partition grt-partition route-partition gds-partition cts-views-partition routed-views-partition
+
+cts-partition: export NETLIST = $(PARTITION_NETLIST)
+cts-partition: export SDC = $(PARTITION_SDC)
+cts-partition: export SCAN_SDC = $(PARTITION_SCAN)
+cts-partition: place-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/4_cts.stamp $(PARTITION_RESULTS)/4_cts.def \
+	  $(PARTITION_RESULTS)/3_place.odb $(PARTITION_RESULTS)/3_place.sdc $(PARTITION_ROUTE_COMMON) $(PARTITION_CTS_HOOKS) -- \
+	  $(call partition_steps,4_1_cts 4_cts)
+
+grt-partition: export NETLIST = $(PARTITION_NETLIST)
+grt-partition: export SDC = $(PARTITION_SDC)
+grt-partition: export SCAN_SDC = $(PARTITION_SCAN)
+grt-partition: cts-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/5_1_grt.stamp $(PARTITION_RESULTS)/5_1_grt.def \
+	  $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_RESULTS)/4_cts.sdc $(PARTITION_ROUTE_COMMON) -- \
+	  $(call partition_steps,5_1_grt)
+	grep -h -A12 'Final congestion report' $(PARTITION)/logs/asap7/voq_partition/base/5_1_grt.log | tail -12
+
+route-partition: export NETLIST = $(PARTITION_NETLIST)
+route-partition: export SDC = $(PARTITION_SDC)
+route-partition: export SCAN_SDC = $(PARTITION_SCAN)
+route-partition: grt-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/5_2_route.stamp $(PARTITION_RESULTS)/5_2_route.def \
+	  $(PARTITION_RESULTS)/5_1_grt.odb $(PARTITION_RESULTS)/5_1_grt.sdc $(PARTITION_ROUTE_COMMON) -- \
+	  $(call partition_steps,5_2_route)
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/5_route.stamp $(PARTITION_RESULTS)/5_route.def \
+	  $(PARTITION_RESULTS)/5_2_route.odb $(PARTITION_ROUTE_COMMON) -- \
+	  $(call partition_steps,5_3_fillcell 5_route.sdc 5_route)
+
+# The final database, its DEF and netlist, the extracted parasitics and the GDS with the macros left empty.
+gds-partition: export NETLIST = $(PARTITION_NETLIST)
+gds-partition: export SDC = $(PARTITION_SDC)
+gds-partition: export SCAN_SDC = $(PARTITION_SCAN)
+gds-partition: route-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/6_final.stamp $(PARTITION_RESULTS)/6_final.def \
+	  $(PARTITION_RESULTS)/5_route.odb $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_ROUTE_COMMON) -- \
+	  $(call partition_steps,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/6_final.gds.stamp $(PARTITION_RESULTS)/6_final.gds \
+	  $(PARTITION_RESULTS)/6_final.def $(PARTITION_ROUTE_COMMON) -- \
+	  $(call partition_steps,gds)
+
+# The partition's LEF and timing views after the tree and after routing, one corner a session, from constraints
+# without driving cells. Those after the tree let the top build its own tree before the partition is routed.
+partition_views = mkdir -p $(2) && \
+	grep -hv set_driving_cell $(PARTITION_SDC) $(PARTITION_SCAN) > $(2)/views.sdc && \
+	for corner in slow fast typical; do \
+	  $(PARTITION_STAGE) $(2)/$$corner.stamp $(2)/voq_partition_$$corner.lib \
+	    $(PARTITION_RESULTS)/$(1).odb $(wildcard $(PARTITION_RESULTS)/$(1).spef) $(2)/views.sdc flow/common/write_routed_views.tcl -- \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(1) VIEW_SDC=$(abspath $(2))/views.sdc VIEW_FOLDER=$(abspath $(2)) \
+	    $(call layout_script,$(PARTITION_ROUTE_CONFIG),$(PARTITION),flow/common/write_routed_views.tcl) '>' $(2)/$$corner.log '2>&1' || exit 1; \
+	done
+
+cts-views-partition: export NETLIST = $(PARTITION_NETLIST)
+cts-views-partition: export SDC = $(PARTITION_SDC)
+cts-views-partition: export SCAN_SDC = $(PARTITION_SCAN)
+cts-views-partition: cts-partition
+	$(call partition_views,4_cts,$(PARTITION_CTS_VIEWS))
+
+routed-views-partition: export NETLIST = $(PARTITION_NETLIST)
+routed-views-partition: export SDC = $(PARTITION_SDC)
+routed-views-partition: export SCAN_SDC = $(PARTITION_SCAN)
+routed-views-partition: gds-partition
+	$(call partition_views,6_final,$(PARTITION_ROUTED_VIEWS))
+
+# TOP CLOCK TREE AND ROUTING
+# The stages after placement read the partition's views from after its tree, or from after routing once they
+# exist, and route.mk, which adds their settings to the top's own.
+TOP_CPUS         = 7-14
+TOP_ROUTE_CONFIG = flow/top/route.mk
+TOP_ROUTE_VIEWS  = $(if $(wildcard $(PARTITION_ROUTED_VIEWS)/voq_partition_fast.lib),$(PARTITION_ROUTED_VIEWS),$(PARTITION_CTS_VIEWS))
+TOP_ROUTE_COMMON = $(TOP_CONFIG) $(TOP_SCAN) flow/common/parasitics.tcl $(TOP_ROUTE_CONFIG) flow/common/pin_tracks.tcl \
+                   $(foreach corner,slow fast,$(TOP_ROUTE_VIEWS)/voq_partition_$(corner).lib)
+TOP_CTS_HOOKS    = flow/top/clock_trunk.tcl flow/common/clock_tree_repair.tcl $(TOP_SDC)
+TOP_STAGE        = taskset -c $(TOP_CPUS) $(STAGE)
+top_steps        = $(call layout,$(TOP_ROUTE_CONFIG),$(TOP),$(1))
+TOP_ROUTE_ENV    = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_SDC=$(TOP_SCAN) PARTITION_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)) \
+                   PARTITION_GDS=$(abspath $(PARTITION_RESULTS))/6_final.gds
+
+.PHONY: cts-top grt-top route-top gds-top
+
+cts-top: place-top
+	$(TOP_STAGE) $(TOP_RESULTS)/4_cts.stamp $(TOP_RESULTS)/4_cts.def \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_COMMON) $(TOP_CTS_HOOKS) -- \
+	  $(TOP_ROUTE_ENV) $(call top_steps,4_1_cts 4_cts)
+
+grt-top: cts-top
+	$(TOP_STAGE) $(TOP_RESULTS)/5_1_grt.stamp $(TOP_RESULTS)/5_1_grt.def \
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_COMMON) -- \
+	  $(TOP_ROUTE_ENV) $(call top_steps,5_1_grt)
+	grep -h -A12 'Final congestion report' $(TOP)/logs/asap7/voq_top/base/5_1_grt.log | tail -12
+
+route-top: grt-top
+	$(TOP_STAGE) $(TOP_RESULTS)/5_2_route.stamp $(TOP_RESULTS)/5_2_route.def \
+	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_COMMON) -- \
+	  $(TOP_ROUTE_ENV) $(call top_steps,5_2_route)
+	$(TOP_STAGE) $(TOP_RESULTS)/5_route.stamp $(TOP_RESULTS)/5_route.def \
+	  $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_COMMON) -- \
+	  $(TOP_ROUTE_ENV) $(call top_steps,5_3_fillcell 5_route.sdc 5_route)
+
+# The final database, its DEF and netlist, and the GDS with the routed partition merged in.
+gds-top: route-top gds-partition
+	$(TOP_STAGE) $(TOP_RESULTS)/6_final.stamp $(TOP_RESULTS)/6_final.def \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_COMMON) flow/top/grid_rc.tcl -- \
+	  $(TOP_ROUTE_ENV) $(call top_steps,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
+	$(TOP_STAGE) $(TOP_RESULTS)/6_final.gds.stamp $(TOP_RESULTS)/6_final.gds \
+	  $(TOP_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(TOP_ROUTE_COMMON) -- \
+	  $(TOP_ROUTE_ENV) $(call top_steps,gds)

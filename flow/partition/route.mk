@@ -1,0 +1,29 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# The hook builds the tree, so the flow's own call only keeps it.
+export CLOCK_PORT             = core_clk
+export CLOCK_MAX_SKEW         = 20
+export CLOCK_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+export CLOCK_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_CLUSTER_SIZE     = 24
+export CLOCK_CLUSTER_DIAMETER = 30
+export CLOCK_GATE_MASTER      = ICGx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(COMMON_DIR)/clock_tree.tcl
+export CTS_ARGS               = -keep_tree
+
+# REPAIR AFTER THE TREE
+# The flow forgets SDC_FILE by then, so the repair hook reads it under a name of its own.
+export TIMING_SDC_FILE       := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/clock_tree_repair.tcl
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 100
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL         = $(COMMON_DIR)/pin_tracks.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# STREAM
+# The register file has no layout of its own.
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,37 @@
+# OUTLINE
+# Eight partitions stand in one column between the south and north bands, with a west margin for the
+# arrival buffers and an east spine, as derived in Layout flow, Top floorplan. The north band, 59.4 um
+# deep, is what lies above pipe 0.
+export DIE_AREA  = 0 0 193.32 766.26
+export CORE_AREA = 1.08 1.08 192.24 765.18
+
+export SOUTH_BAND        = 8.1
+export PARTITION_CHANNEL = 11.88
+export WEST_MARGIN       = 15.12
+
+# ROWS
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAP_DISTANCE      = 25
+export MIN_ROW_WIDTH     = 14
+
+# PINS
+export PIN_LAYER_WEST_EAST   = M4
+export PIN_LAYER_NORTH_SOUTH = M5
+export SCAN_PIN_SPAN         = 6
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# HOOKS
+export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/floorplan.tcl
+export TAPCELL_TCL          = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL              = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(COMMON_DIR)/check_supplies.tcl
+
+# SCAN
+# The reset synchronizers stay plain flops, since test mode passes the reset pins around them.
+export SCAN_EXCLUDE = u_core_reset_sync.* u_fabric_reset_sync.*

@@ -1,0 +1,32 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TRUNK AND TREE
+# The hook builds the trunk and the trees below it, so the flow's own call only keeps them.
+export CLOCK_PORT             = core_clk
+export OTHER_CLOCK_PORTS      = fabric_clk
+export EAST_SPINE             = 24.84
+export TRUNK_BUFFER           = BUFx16f_ASAP7_75t_L
+export TRUNK_SEGMENT          = 100
+export CLOCK_MAX_SKEW         = 30
+export CLOCK_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_CLUSTER_SIZE     = 24
+export CLOCK_CLUSTER_DIAMETER = 30
+export PRE_CTS_TCL            = $(TOP_DIR)/clock_trunk.tcl
+export CTS_ARGS               = -keep_tree
+
+# REPAIR AFTER THE TREE
+# The flow forgets SDC_FILE by then, so the repair hook reads it under a name of its own.
+export TIMING_SDC_FILE       := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/clock_tree_repair.tcl
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 100
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pin_tracks.tcl
+
+# FINISH AND STREAM
+# The partitions' own layout is merged into the top's GDS. The register files inside them have none.
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/grid_rc.tcl
+export ADDITIONAL_GDS       = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY      = fake.*
