@@ -1,0 +1,15 @@
+run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+p01_first_synthesis,synthesis,-19,,,,,3635.3
+p02_first_placement,3_5_place_dp,-6.2,-6.2,1.3,0.0991,,4015
+p03_outline,3_5_place_dp,23.3,0.0,-6.4,0.0986,,4021
+p04_supply_pins,3_5_place_dp,24.3,0.0,1.7,0.0984,,4022
+p05_flow_stops,1_synth to 3_3_place_gp,,,,,,
+t01_first_top_placement,3_5_place_dp,-458.4,-99187.5,14.2,0.0984,,77282
+t02_long_nets,3_5_place_dp,-363.5,-20390.0,14.2,0.0996,,77129
+t03_bands,3_5_place_dp,-770.0,-602352.5,11.6,,,
+p06_entries_32,3_5_place_dp,22.7,0.0,-2.9,0.0996,,5016
+t04_top_for_32_entries,3_5_place_dp,-345.2,-21419.3,14.0,0.0998,,96224
+p07_registered_broadcasts,3_5_place_dp,116.0,0.0,-4.5,0.0998,,4968
+t05_bands_held,3_5_place_dp,37.0,0.0,10.9,0.0969,,98238
+p08_mark_register,3_5_place_dp,100.6,0.0,-5.0,,,5115.5
+t06_mark_register,3_5_place_dp,-26.3,-166.6,11.1,,,
