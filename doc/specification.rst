@@ -367,8 +367,8 @@ bounded by a 1.0 ns maximum delay.
 
 The design has full mux-D scan. Clock gates are integrated clock-gate cells behind a
 wrapper, with the test enable tied to ``scan_en``. Each partition has four chains.
-The top chains the partitions' chains in pipe order and adds its own, one for each
-clock domain. No chain crosses a domain, and none ends on a synchronizer's first
+The top joins the partitions' chains (see Floorplan for the order) and adds its
+own, one for each clock domain. No chain crosses a domain, and none ends on a synchronizer's first
 stage.
 
 Port budgets of the partition
@@ -420,12 +420,14 @@ Sizes
 
 ``COALESCE_ENTRIES`` sets the partition's size. It was chosen at the first
 synthesis so that the partition comes nearest the planned 22,000 cells: 8 entries
-gave about 10,700 cells, 16 gave 13,700 and 32 gave 19,800 (runs p01). The
-delivered partition has 32 entries, and its planned size is corrected to about
-20,000 cells. The top's own logic synthesizes to about 26,300 cells, against the
-14,000 first estimated, because the credit tracker alone takes about 22,900 (448
-signed 16-bit comparators, the eight-operand changes and the 64 balances), so the
-top's planned size is corrected to about 26,000 cells.
+gave about 10,700 cells, 16 gave 13,700 and 32 gave 19,800 (run p01). The
+delivered partition has 32 entries, and its planned size is corrected to 20,000
+cells (19,808 at run p07). The top's own logic synthesizes to 26,011 cells (run
+t05), against the 14,000 first estimated, because the credit tracker alone takes
+about 21,000 (448 signed 16-bit comparators, the eight-operand changes in two
+steps and the 64 balances). The top's planned size is corrected to 26,000 cells,
+and the whole block to about 186,000 synthesized cells before the clock tree and
+repair.
 
 Floorplan
 ---------
@@ -450,17 +452,54 @@ synthesized area, so the base revision sits near 49%. The six macros take
 - Signals route on M1 to M6. The grid is M1 and M2 rails with M5 and M6 straps,
   power pins on M6, and M5 straps crossing each macro's M4 supply strips.
 
+The partition's core is 149.04 x 74.52 um and its die 151.2 x 76.68 um, sized from
+the synthesis of the base revision with 32 entries (19,800 cells) so that the final
+revision lands near 51.6%. The layout flow's note derives it.
+
 The top holds the eight partitions in one column, all R0, pipe 0 at the north,
-with 12 um channels between them. A west margin of at least 14 um holds the arrival
-port buffers in rows long enough for taps, and an east spine about 20 um wide runs
-the full height. It carries the departure lanes, the congestion broadcast, the
-register bus, the occupancy hub at mid-height, the core clock trunk and the
-repeaters. The credit tracker and skid buffers form a north band about 25 um deep,
-and the AHB slave, register block and test logic a south band about 8 um deep.
-Each pipe's arrival and decision pins are level with its partition's pins. The top
-routes signals on M1 to M7, and M8 and M9 carry its power grid, which reaches the
-partitions' M6 pins through via stacks where M9 straps cross them, every 15 um or
-closer.
+with 11.88 um channels between them. Its core is 191.16 x 764.1 um and its die
+193.32 x 766.26 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size (um)
+     - holds
+   * - west margin
+     - 15.12
+     - arrival port buffers, in rows long enough for taps
+   * - east spine
+     - 24.84
+     - decision buffers, occupancy hub and register block at mid-height, repeaters,
+       the clock trunk and the vertical broadcast wires
+   * - north band
+     - 59.4
+     - credit tracker and skid buffers
+   * - south band
+     - 8.1
+     - AHB-Lite slave and test logic
+
+The plan had a north band of about 25 um and the register block in the south band.
+The credit tracker came out at about 19,000 cells of logic and 2,400 registers,
+which a 40.5 um band held at the placement density but could not route (28,000
+tracks short). It stays in the north, where its grants and departures enter, and its
+broadcast is registered at every partition's pins, so the trip to pipe 7 has a whole
+cycle. The register block serves every partition, the tracker and the hub, so it
+stands beside the hub at mid-height, and its crossing to the AHB-Lite slave in the
+south band is bounded at 1.0 ns.
+
+Each pipe's arrival and decision pins are level with its partition's pins.
+Departures and credits are on the north edge in pipe order, AHB-Lite and the test
+ports on the south edge. The top routes signals on M1 to M7, with every partition
+net and every long top net on M5 to M7. M8 and M9 carry its power grid, which
+reaches the partitions' M6 pins through via stacks where the straps cross them, with
+M9 straps every 15 um.
+
+The partitions' four chains climb through pipes 7, 5, 3 and 1 and come back through
+0, 2, 4 and 6, so no hop spans more than two partitions and both chain ends lie near
+the scan pins on the south edge. The top adds one chain for its core registers and
+one for its fabric registers.
 
 The static IR-drop limit of 3% per rail is shared: 2.2% for the top and 0.8% inside
 the partition, whose check is fed at the top's via-stack positions.
