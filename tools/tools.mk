@@ -18,3 +18,12 @@ write_netlist = ODB=$(1) NETLIST=$(2) /usr/local/bin/laypnr -exit tools/write_ne
 # SCRIPTS WITH THE FLOW'S VARIABLES
 # $(call layout_script,CONFIG,WORK,SCRIPT), with NETLIST, SDC and SCAN_SDC in the environment.
 layout_script = tools/layout.sh $(1) $(2) -script $(3)
+
+# SIMULATION
+# $(call simulate,FOLDER,TOP,FILES,DEFINES,INCLUDE FOLDERS): four-state from X, zero delay, log in FOLDER/run.log
+simulate = (cd $(1) && poppy sim -nospecify --threads 4 --seed 1 --top $(2) $(addprefix -D,$(4)) \
+	$(addprefix -I,$(abspath $(5))) $(abspath $(3)) > run.log 2>&1)
+
+# TIMING SESSIONS
+# $(call timing_session,SCRIPT), with the script's inputs in the environment
+timing_session = /usr/local/bin/laypnr -threads 4 -exit $(1)
