@@ -234,7 +234,8 @@ ci:
 # stages after placement read route.mk, which adds their settings to the partition's own.
 PARTITION_CPUS         = 0-7
 PARTITION_ROUTE_CONFIG = flow/partition/route.mk
-PARTITION_ROUTE_COMMON = $(PARTITION_COMMON) $(PARTITION_ROUTE_CONFIG) flow/common/pin_tracks.tcl
+PARTITION_ROUTE_COMMON = $(PARTITION_COMMON) $(PARTITION_ROUTE_CONFIG) flow/common/pin_tracks.tcl flow/partition/global_route.tcl \
+                         flow/partition/macro_tracks.tcl
 PARTITION_CTS_HOOKS    = flow/common/clock_tree.tcl flow/common/clock_tree_repair.tcl $(PARTITION_SDC)
 PARTITION_CTS_VIEWS    = $(PARTITION)/cts_views
 PARTITION_ROUTED_VIEWS = $(PARTITION)/routed_views
@@ -314,7 +315,7 @@ TOP_ROUTE_CONFIG = flow/top/route.mk
 TOP_ROUTE_VIEWS  = $(if $(wildcard $(PARTITION_ROUTED_VIEWS)/voq_partition_fast.lib),$(PARTITION_ROUTED_VIEWS),$(PARTITION_CTS_VIEWS))
 TOP_ROUTE_COMMON = $(TOP_CONFIG) $(TOP_SCAN) flow/common/parasitics.tcl $(TOP_ROUTE_CONFIG) flow/common/pin_tracks.tcl \
                    $(foreach corner,slow fast,$(TOP_ROUTE_VIEWS)/voq_partition_$(corner).lib)
-TOP_CTS_HOOKS    = flow/top/clock_trunk.tcl flow/common/clock_tree_repair.tcl $(TOP_SDC)
+TOP_CTS_HOOKS    = flow/top/clock_trunk.tcl flow/common/clock_tree_repair.tcl $(TOP_SDC) constraints/voq_top_flow_tree.sdc
 TOP_STAGE        = taskset -c $(TOP_CPUS) $(STAGE)
 top_steps        = $(call layout,$(TOP_ROUTE_CONFIG),$(TOP),$(1))
 TOP_ROUTE_ENV    = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_SDC=$(TOP_SCAN) PARTITION_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)) \
@@ -349,3 +350,150 @@ gds-top: route-top gds-partition
 	$(TOP_STAGE) $(TOP_RESULTS)/6_final.gds.stamp $(TOP_RESULTS)/6_final.gds \
 	  $(TOP_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(TOP_ROUTE_COMMON) -- \
 	  $(TOP_ROUTE_ENV) $(call top_steps,gds)
+
+# OWN CHECKS
+# Scan shift, reset from X, SLVT share and flat timing. They read the placed netlists and DEFs unless the CHECK_*
+# variables name later ones; flat timing estimates parasitics from the databases unless both SPEF files are given.
+OWN                     = build/own_checks
+CHECK_PARTITION_NETLIST ?= $(PARTITION)/voq_partition.placed.v
+CHECK_TOP_NETLIST       ?= $(TOP)/voq_top.placed.v
+CHECK_PARTITION_DEF     ?= $(PARTITION)/voq_partition.placed.def
+CHECK_TOP_DEF           ?= $(TOP_RESULTS)/3_place.def
+CHECK_PARTITION_ODB     ?= $(PARTITION_RESULTS)/3_place.odb
+CHECK_TOP_ODB           ?= $(TOP_RESULTS)/3_place.odb
+CHECK_PARTITION_SPEF    ?=
+CHECK_TOP_SPEF          ?=
+SLVT_LIMIT              = 32
+
+KIT_LIBERTY         = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_liberty         = $(foreach vt,$(2),$(foreach group,AO OA INVBUF SIMPLE SEQ,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+CELL_MODELS         = $(OWN)/cells/asap7_L.v $(OWN)/cells/asap7_SL.v
+REGISTER_FILE_MODEL = tb/models/fakeregfile_128x64.v
+
+.PHONY: own-checks scan-shift scan-shift-partition scan-shift-top scan-shift-fails reset-x reset-x-partition reset-x-top reset-x-fails
+.PHONY: vt-share vt-share-partition vt-share-top vt-share-fails flat-timing flat-timing-fails
+
+# The kit has Verilog models for RVT alone, so the LVT and SLVT models come from the typical Liberty.
+$(OWN)/cells/asap7_%.v: checks/cell_models.py
+	mkdir -p $(@D)
+	python3 checks/cell_models.py $@ $(call kit_liberty,TT,$*VT)
+
+$(TOP)/voq_top.placed.v: $(TOP_RESULTS)/3_place.odb
+	$(call write_netlist,$<,$@)
+
+# SCAN SHIFT
+# $(call scan_shift,FOLDER,TOP,NETLISTS,DEFINES)
+scan_shift = mkdir -p $(OWN)/$(1) && \
+	python3 checks/scan_chains.py $(2) $(OWN)/$(1)/chains.svh $(3) > $(OWN)/$(1)/chains.log 2>&1; status=$$?; \
+	cat $(OWN)/$(1)/chains.log; [ $$status = 0 ] && \
+	{ $(call simulate,$(OWN)/$(1),scan_shift_tb,$(CELL_MODELS) $(REGISTER_FILE_MODEL) $(3) checks/scan_shift_tb.sv,$(4),$(OWN)/$(1)); \
+	  status=$$?; grep -h 'flops\|chains shift' $(OWN)/$(1)/run.log; [ $$status = 0 ] || tail -5 $(OWN)/$(1)/run.log; \
+	  [ $$status = 0 ] && grep -q 'chains shift intact' $(OWN)/$(1)/run.log; }
+
+scan-shift-partition: $(CELL_MODELS) $(CHECK_PARTITION_NETLIST)
+	$(call scan_shift,scan_partition,voq_partition,$(CHECK_PARTITION_NETLIST))
+
+# The top's chains pass through the partitions, so the partition's netlist is read below the top's.
+scan-shift-top: $(CELL_MODELS) $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call scan_shift,scan_top,voq_top,$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),TOP)
+
+scan-shift: scan-shift-partition scan-shift-top
+
+# Chain 2 of the case never shifts, and only that chain may fail.
+scan-shift-fails: $(CELL_MODELS)
+	! { $(call scan_shift,scan_fails,voq_partition,tests/cases/scan_stuck_chain.v); }
+	grep -q 'chain 2: 2 flops traced, first known bit after no shifts' $(OWN)/scan_fails/run.log
+	! grep -q 'chain [013]: 2 flops traced' $(OWN)/scan_fails/run.log
+
+# RESET FROM X
+# $(call reset_x,FOLDER,FILES,DEFINES)
+reset_x = mkdir -p $(OWN)/$(1) && \
+	{ $(call simulate,$(OWN)/$(1),reset_x_tb,$(CELL_MODELS) $(REGISTER_FILE_MODEL) $(2) checks/reset_x_tb.sv,$(3)); \
+	  status=$$?; grep -h 'unknown in\|had not risen\|outputs known' $(OWN)/$(1)/run.log; [ $$status = 0 ] || tail -5 $(OWN)/$(1)/run.log; \
+	  [ $$status = 0 ] && grep -q 'control outputs known' $(OWN)/$(1)/run.log; }
+
+reset-x-partition: $(CELL_MODELS) $(CHECK_PARTITION_NETLIST)
+	$(call reset_x,reset_partition_rtl,$(PARTITION_RTL),)
+	$(call reset_x,reset_partition_netlist,$(CHECK_PARTITION_NETLIST),NETLIST)
+
+reset-x-top: $(CELL_MODELS) $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call reset_x,reset_top_rtl,$(sort $(PARTITION_RTL) $(TOP_RTL)),TOP)
+	$(call reset_x,reset_top_netlist,$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),TOP NETLIST)
+
+reset-x: reset-x-partition reset-x-top
+
+# The case takes the reset off the partition's done flag, which init_done and arr_ready follow.
+reset-x-fails: $(CELL_MODELS)
+	rm -rf $(OWN)/reset_fails && mkdir -p $(OWN)/reset_fails/copy
+	cp --parents $(PARTITION_RTL) $(OWN)/reset_fails/copy
+	patch -d $(OWN)/reset_fails/copy -p1 < tests/cases/reset_x_done.patch
+	! { $(call reset_x,reset_fails,$(addprefix $(OWN)/reset_fails/copy/,$(PARTITION_RTL)),); }
+	grep -q 'init_done unknown' $(OWN)/reset_fails/run.log
+	grep -q 'arr_ready unknown' $(OWN)/reset_fails/run.log
+
+# SLVT SHARE
+vt-share-partition: $(CHECK_PARTITION_DEF)
+	tclsh checks/vt_share.tcl $(SLVT_LIMIT) $(CHECK_PARTITION_DEF)
+
+# The top counts its own cells, and those of every partition copy with them.
+vt-share-top: $(CHECK_TOP_DEF) $(CHECK_PARTITION_DEF)
+	tclsh checks/vt_share.tcl $(SLVT_LIMIT) $(CHECK_TOP_DEF) voq_partition=$(CHECK_PARTITION_DEF)
+
+vt-share: vt-share-partition vt-share-top
+
+vt-share-fails:
+	mkdir -p $(OWN)
+	! tclsh checks/vt_share.tcl $(SLVT_LIMIT) tests/cases/vt_share_heavy.def > $(OWN)/vt_share_fails.log 2>&1
+	grep -q '^FAIL .*44.4%' $(OWN)/vt_share_fails.log
+
+# FLAT TIMING
+# Each corner and mode is a session of its own. Without SPEF the clocks stay ideal, as before the tree.
+FLAT_RUNS        = slow-func slow-shift fast-func fast-shift
+FLAT_LIBERTY     = $(call kit_liberty,$(if $(findstring slow,$(1)),SS,FF),LVT SLVT) $(KIT_LIBERTY)/fakeregfile_128x64.lib
+FLAT_SDC_func    = constraints/voq_top_func.sdc constraints/voq_top_scan.sdc
+FLAT_SDC_shift   = constraints/voq_top_shift.sdc constraints/voq_top_scan.sdc
+FLAT_PARASITICS  = $(if $(CHECK_TOP_SPEF),extracted,estimated)
+FLAT_CLOCKS      = $(if $(CHECK_TOP_SPEF),propagated,ideal)
+FLAT_TOP_SPEF    = $(or $(CHECK_TOP_SPEF),$(OWN)/timing/voq_top.estimated.spef)
+FLAT_BLOCK_SPEF  = $(or $(CHECK_PARTITION_SPEF),$(OWN)/timing/voq_partition.estimated.spef)
+
+# $(call flat_timing,RUN,EXTRA SDC)
+flat_timing = LIBERTY="$(call FLAT_LIBERTY,$(1))" CORNER=$(word 1,$(subst -, ,$(1))) MODE=$(word 2,$(subst -, ,$(1))) \
+	SDC="$(FLAT_SDC_$(word 2,$(subst -, ,$(1)))) $(2)" PARASITICS=$(FLAT_PARASITICS) CLOCKS=$(FLAT_CLOCKS) \
+	PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	PARTITION_SPEF=$(FLAT_BLOCK_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) $(call timing_session,checks/flat_timing.tcl)
+
+$(OWN)/timing/voq_%.estimated.spef: checks/estimate_parasitics.tcl
+	mkdir -p $(@D)
+	LIBERTY="$(call FLAT_LIBERTY,slow)" ODB=$(CHECK_$(if $(findstring top,$*),TOP,PARTITION)_ODB) SPEF=$@ \
+	  $(call timing_session,checks/estimate_parasitics.tcl) > $@.log 2>&1
+
+$(OWN)/timing/voq_top.estimated.spef: $(CHECK_TOP_ODB)
+$(OWN)/timing/voq_partition.estimated.spef: $(CHECK_PARTITION_ODB)
+
+flat-timing: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_SPEF)
+	@$(if $(filter 1,$(words $(CHECK_TOP_SPEF) $(CHECK_PARTITION_SPEF))),echo "CHECK_TOP_SPEF and CHECK_PARTITION_SPEF go together"; exit 1,true)
+	@echo "$(FLAT_PARASITICS) parasitics: $(FLAT_TOP_SPEF), $(FLAT_BLOCK_SPEF)"
+	@$(foreach run,$(FLAT_RUNS),$(call flat_timing,$(run)) > $(OWN)/timing/$(run).log 2>&1; echo $$? > $(OWN)/timing/$(run).status;)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  log=$(OWN)/timing/$$run.log; grep -h 'WNS' $$log; \
+	  if [ "$$(cat $(OWN)/timing/$$run.status)" = 0 ] && grep -q '^PASS flat timing' $$log; then echo "PASS $$run"; \
+	  else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# The case's uncertainty must fail setup at the slow corner.
+flat-timing-fails: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_SPEF)
+	! $(call flat_timing,slow-func,tests/cases/flat_timing_tight.sdc) > $(OWN)/timing/fails.log 2>&1
+	grep -h 'setup WNS' $(OWN)/timing/fails.log
+	grep -q '^FAIL flat timing at slow in func' $(OWN)/timing/fails.log
+
+# ALL OWN CHECKS
+# Each check runs whatever the others give, and its log stays in build/own_checks.
+OWN_CHECKS = scan-shift reset-x vt-share flat-timing
+
+own-checks:
+	@mkdir -p $(OWN); failed=0; for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict  $$check  $$(($$(date +%s) - start)) s  $(OWN)/$$check.log"; \
+	done; exit $$failed
