@@ -8,12 +8,14 @@ config=$(realpath "$1")
 work=$(realpath "$2")
 shift 2
 
+# The clock tree hooks build the trees themselves, so the flow's own call keeps them (-keep_tree).
 flow() {
   make --no-print-directory -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$config" \
     WORK_HOME="$work" \
     OPENROAD_EXE=/usr/local/bin/laypnr \
     NUM_CORES=8 \
+    CTS_ARGS=-keep_tree \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*" \
     SYNTH_NETLIST_FILES="$(realpath "$NETLIST")" \
     SDC_FILE="$(realpath "$SDC")" \
