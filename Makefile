@@ -234,8 +234,7 @@ ci:
 # stages after placement read route.mk, which adds their settings to the partition's own.
 PARTITION_CPUS         = 0-7
 PARTITION_ROUTE_CONFIG = flow/partition/route.mk
-PARTITION_ROUTE_COMMON = $(PARTITION_COMMON) $(PARTITION_ROUTE_CONFIG) flow/common/pin_tracks.tcl flow/partition/global_route.tcl \
-                         flow/partition/macro_tracks.tcl
+PARTITION_ROUTE_COMMON = $(PARTITION_COMMON) $(PARTITION_ROUTE_CONFIG) flow/common/pin_tracks.tcl flow/common/parasitics_tree.tcl
 PARTITION_CTS_HOOKS    = flow/common/clock_tree.tcl flow/common/clock_tree_repair.tcl $(PARTITION_SDC)
 PARTITION_CTS_VIEWS    = $(PARTITION)/cts_views
 PARTITION_ROUTED_VIEWS = $(PARTITION)/routed_views
@@ -260,6 +259,9 @@ grt-partition: cts-partition
 	  $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_RESULTS)/4_cts.sdc $(PARTITION_ROUTE_COMMON) -- \
 	  $(call partition_steps,5_1_grt)
 	grep -h -A12 'Final congestion report' $(PARTITION)/logs/asap7/voq_partition/base/5_1_grt.log | tail -12
+	REPORT_STAGE=5_1_grt $(call layout_script,$(PARTITION_ROUTE_CONFIG),$(PARTITION),flow/common/report_stage_timing.tcl) \
+	  > $(PARTITION)/grt_timing.log 2>&1
+	head -4 $(PARTITION_REPORTS)/5_1_grt_corners.rpt
 
 route-partition: export NETLIST = $(PARTITION_NETLIST)
 route-partition: export SDC = $(PARTITION_SDC)
@@ -313,7 +315,7 @@ routed-views-partition: gds-partition
 TOP_CPUS         = 7-14
 TOP_ROUTE_CONFIG = flow/top/route.mk
 TOP_ROUTE_VIEWS  = $(if $(wildcard $(PARTITION_ROUTED_VIEWS)/voq_partition_fast.lib),$(PARTITION_ROUTED_VIEWS),$(PARTITION_CTS_VIEWS))
-TOP_ROUTE_COMMON = $(TOP_CONFIG) $(TOP_SCAN) flow/common/parasitics.tcl $(TOP_ROUTE_CONFIG) flow/common/pin_tracks.tcl \
+TOP_ROUTE_COMMON = $(TOP_CONFIG) $(TOP_SCAN) flow/common/parasitics.tcl flow/common/parasitics_tree.tcl $(TOP_ROUTE_CONFIG) flow/common/pin_tracks.tcl \
                    $(foreach corner,slow fast,$(TOP_ROUTE_VIEWS)/voq_partition_$(corner).lib)
 TOP_CTS_HOOKS    = flow/top/clock_trunk.tcl flow/common/clock_tree_repair.tcl $(TOP_SDC) constraints/voq_top_flow_tree.sdc
 TOP_STAGE        = taskset -c $(TOP_CPUS) $(STAGE)
@@ -333,6 +335,9 @@ grt-top: cts-top
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_COMMON) -- \
 	  $(TOP_ROUTE_ENV) $(call top_steps,5_1_grt)
 	grep -h -A12 'Final congestion report' $(TOP)/logs/asap7/voq_top/base/5_1_grt.log | tail -12
+	$(TOP_ROUTE_ENV) REPORT_STAGE=5_1_grt $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP),flow/common/report_stage_timing.tcl) \
+	  > $(TOP)/grt_timing.log 2>&1
+	head -4 $(TOP_REPORTS)/5_1_grt_corners.rpt
 
 route-top: grt-top
 	$(TOP_STAGE) $(TOP_RESULTS)/5_2_route.stamp $(TOP_RESULTS)/5_2_route.def \

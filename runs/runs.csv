@@ -13,3 +13,5 @@ p07_registered_broadcasts,3_5_place_dp,116.0,0.0,-4.5,0.0998,,4968
 t05_bands_held,3_5_place_dp,37.0,0.0,10.9,0.0969,,98238
 p08_mark_register,3_5_place_dp,100.6,0.0,-5.0,,,5115.5
 t06_mark_register,3_5_place_dp,-26.3,-166.6,11.1,,,
+p09_clock_tree_and_routing,5_2_route,25.5,0.0,10.1,0,1101,5340
+t07_clock_trunk,5_1_grt,-50.9,-77.6,9.8,0,147818,99829

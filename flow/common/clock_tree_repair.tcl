@@ -5,6 +5,9 @@ read_sdc $::env(TIMING_SDC_FILE)
 if {[llength [get_ports -quiet scan_in*]]} {
   read_sdc $::env(SCAN_SDC_FILE)
 }
+if {[info exists ::env(TREE_SDC_FILE)]} {
+  read_sdc $::env(TREE_SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

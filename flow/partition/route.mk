@@ -1,7 +1,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # CLOCK TREE
-# The hook builds the tree, so the flow's own call only keeps it.
 export CLOCK_PORT             = core_clk
 export CLOCK_MAX_SKEW         = 20
 export CLOCK_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
@@ -10,10 +9,11 @@ export CLOCK_CLUSTER_SIZE     = 24
 export CLOCK_CLUSTER_DIAMETER = 30
 export CLOCK_GATE_MASTER      = ICGx4_ASAP7_75t_L
 export PRE_CTS_TCL            = $(COMMON_DIR)/clock_tree.tcl
-export CTS_ARGS               = -keep_tree
 
 # REPAIR AFTER THE TREE
-# The flow forgets SDC_FILE by then, so the repair hook reads it under a name of its own.
+# The flow forgets SDC_FILE by then, so the repair hook reads it under a name of its own. Every later stage
+# reads the constraints against the built tree.
+export LAYER_PARASITICS_FILE  = $(COMMON_DIR)/parasitics_tree.tcl
 export TIMING_SDC_FILE       := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/clock_tree_repair.tcl
@@ -21,6 +21,8 @@ export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # ROUTING
+# Pins off the M4 tracks get tracks of their own. Pin columns up to 20 nm off the M5 tracks stay as they are.
+export TRACK_TOLERANCE              = 0.020
 export PRE_GLOBAL_ROUTE_TCL         = $(COMMON_DIR)/pin_tracks.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -1,7 +1,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # CLOCK TRUNK AND TREE
-# The hook builds the trunk and the trees below it, so the flow's own call only keeps them.
 export CLOCK_PORT             = core_clk
 export OTHER_CLOCK_PORTS      = fabric_clk
 export EAST_SPINE             = 24.84
@@ -12,17 +11,20 @@ export CLOCK_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export CLOCK_CLUSTER_SIZE     = 24
 export CLOCK_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL            = $(TOP_DIR)/clock_trunk.tcl
-export CTS_ARGS               = -keep_tree
 
 # REPAIR AFTER THE TREE
-# The flow forgets SDC_FILE by then, so the repair hook reads it under a name of its own.
+# The flow forgets SDC_FILE by then, so the repair hook reads it under a name of its own. Every later stage
+# reads the constraints against the built tree.
+export LAYER_PARASITICS_FILE  = $(COMMON_DIR)/parasitics_tree.tcl
 export TIMING_SDC_FILE       := $(SDC_FILE)
+export TREE_SDC_FILE          = $(abspath $(TOP_DIR)/../../constraints/voq_top_flow_tree.sdc)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/clock_tree_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # ROUTING
+export TRACK_TOLERANCE      = 0.006
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pin_tracks.tcl
 
 # FINISH AND STREAM
