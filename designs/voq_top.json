@@ -49,6 +49,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=same_voq",
+      "+test=coalesce",
       "+test=age_counter",
       "+test=registers",
       "+test=random +seed=1",

@@ -61,6 +61,13 @@ package voq_partition_model_pkg;
     int        blocked_run [4];       // cycles in a row that a counter read of the bank could not issue
     int        coalesced;             // departures sent to the buffer
 
+    // STIMULUS REACHED, FOR THE BENCH
+    int        drain_window [4];      // drains by the age of the youngest update to their VOQ, 0 for none
+    int        arrival_window [4];    // arrivals that hold their bank, likewise
+    int        arrival_after_drain;   // arrivals forwarded from three back while a drain entered P1 then
+    int        arrival_takes;
+    int        departure_takes;
+
     function new(int entries_in, bit [2:0] pipe_in);
       entries = entries_in;
       pipe_id = pipe_in;
@@ -119,6 +126,14 @@ package voq_partition_model_pkg;
       end
       dep_ready_reg = 1'b0;
       for (int b = 0; b < 4; b++) blocked_run[b] = 0;
+    endfunction
+
+    // cycles back to the youngest update of a VOQ that is still in flight, 0 for none
+    function int window(bit [8:0] voq);
+      for (int age = 0; age < 3; age++)
+        for (int lane = 0; lane < 3; lane++)
+          if (recent_valid[age][lane] && recent_voq[age][lane] == voq) return age + 1;
+      return 0;
     endfunction
 
     function bit [63:0] counter_word(bit [8:0] voq);
@@ -250,6 +265,17 @@ package voq_partition_model_pkg;
             !(a_valid && entry_voq[e] == a_voq) &&
             !(d_valid && entry_voq[e] == d_voq))
           drain = e;
+      end
+
+      // stimulus reached
+      for (int e = 0; e < 32; e++) begin
+        if (taken[e] && a_valid && entry_voq[e] == a_voq) arrival_takes++;
+        else if (taken[e]) departure_takes++;
+      end
+      if (drain >= 0) drain_window[window(entry_voq[drain])]++;
+      if (a_held) begin
+        arrival_window[window(a_voq)]++;
+        if (window(a_voq) == 3 && recent_valid[2][2]) arrival_after_drain++;
       end
 
       // allocation from the entries free at the start of the cycle

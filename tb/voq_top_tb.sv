@@ -804,6 +804,43 @@ module voq_top_tb;
     access(1'b1, addr, wdata, expect_result, result, rdata);
   endtask
 
+  // Two top-register transfers with the second address phase beside the first data phase, as AHB-Lite
+  // allows. The server is bypassed, so this runs only while it is idle and the block is quiet.
+  task automatic pipelined_pair(bit write_first, bit [17:0] first, bit [31:0] wdata, bit [17:0] second);
+    bit [17:0] addr [2] = '{first, second};
+    int waited;
+    wait (ahb_served == ahb_issued);
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = first;
+    ahb_hwrite = write_first;
+    ahb_hsize = 3'd2;
+    for (waited = 0; ahb_hreadyout !== 1'b1 && waited < AHB_TIMEOUT; waited++) @(negedge fabric_clk);
+
+    for (int i = 0; i < 2; i++) begin
+      @(negedge fabric_clk);
+      if (i == 0) begin
+        ahb_hwdata = wdata;
+        ahb_haddr = second;
+        ahb_hwrite = 1'b0;
+      end else begin
+        bus_idle();
+      end
+      for (waited = 0; ahb_hreadyout !== 1'b1 && waited < AHB_TIMEOUT; waited++) @(negedge fabric_clk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        mismatch($sformatf("AHB 0x%05h: no OKAY in a pipelined pair", addr[i]));
+      end else if (i == 0 && write_first) begin
+        model.write_top_register(first[13:0], wdata);
+      end else begin
+        expect_value($sformatf("AHB read 0x%05h in a pipelined pair", addr[i]), ahb_hrdata,
+                     model.top_register(addr[i][13:0]));
+      end
+    end
+    bus_idle();
+    @(posedge fabric_clk);
+  endtask
+
   function automatic bit [17:0] pipe_addr(int k, int word);
     return {4'(k + 1), 12'(word), 2'b00};
   endfunction
@@ -1404,6 +1441,7 @@ module voq_top_tb;
     bit [31:0] data;
     bit [63:0] word;
     int result;
+    int reset_cycles [] = '{12, 1};
     bring_up();
 
     // Values after the initialisation walk
@@ -1459,31 +1497,37 @@ module voq_top_tb;
     wait_quiet();
     for (int k = 0; k < 8; k++) reg_write(pipe_addr(k, 12'h608), 32'd1);
 
-    // Core reset while a counter read waits for a bank-0 slot
-    phase = "R4 core reset mid-access";
-    for (int i = 0; i < 4; i++) rotate_voq[0][i] = bank_voq(0, i);
-    rotate_count[0] = 4;
-    rotate_index[0] = 0;
-    cells_max[0] = 1;
-    arr_rate[0] = 100;
-    cycles(10);
-    fork
-      access(1'b0, pipe_addr(0, 2 * bank_voq(0, 20)), 32'd0, EXPECT_ERROR, result, data);
-      begin
-        cycles(60);
-        core_reset_pulse(12);
-        access(1'b0, 18'h00000, 32'd0, EXPECT_ERROR, result, data);
-      end
-    join
-    cycles(30);
-    reg_read(18'h00004, data, EXPECT_OKAY);
-    expect_value("BUF_SIZE after the mid-access core reset", data, 32'h0020_0000);
-    reg_write(18'h00004, 32'h0012_3456, EXPECT_OKAY);
-    reg_read(18'h00004, data, EXPECT_OKAY);
-    expect_value("BUF_SIZE written after the core reset", data, 32'h0012_3456);
-    wait_ready();
-    reg_read(pipe_addr(0, 2 * bank_voq(1, 3)), data, EXPECT_OKAY);
-    wait_quiet();
+    // Core reset while a counter read waits for a bank-0 slot, held for 12 cycles and for the shortest pulse
+    foreach (reset_cycles[r]) begin
+      phase = $sformatf("R4 core reset mid-access, %0d-cycle pulse", reset_cycles[r]);
+      for (int i = 0; i < 4; i++) rotate_voq[0][i] = bank_voq(0, i);
+      rotate_count[0] = 4;
+      rotate_index[0] = 0;
+      cells_max[0] = 1;
+      arr_rate[0] = 100;
+      cycles(10);
+      fork
+        access(1'b0, pipe_addr(0, 2 * bank_voq(0, 20)), 32'd0, EXPECT_ERROR, result, data);
+        begin
+          cycles(60);
+          core_reset_pulse(reset_cycles[r]);
+          access(1'b0, 18'h00000, 32'd0, EXPECT_ERROR, result, data);
+        end
+      join
+      cycles(30);
+      reg_read(18'h00004, data, EXPECT_OKAY);
+      expect_value("BUF_SIZE after the mid-access core reset", data, 32'h0020_0000);
+      reg_write(18'h00004, 32'h0012_3456, EXPECT_OKAY);
+      reg_read(18'h00004, data, EXPECT_OKAY);
+      expect_value("BUF_SIZE written after the core reset", data, 32'h0012_3456);
+      wait_ready();
+      reg_read(pipe_addr(0, 1), data, EXPECT_OKAY);
+      expect_value("COUNTER_HI of pipe 0 after the mid-access core reset", data, 0);
+      reg_read(pipe_addr(0, 2 * bank_voq(1, 3)), data, EXPECT_OKAY);
+      reg_read(pipe_addr(0, 2 * bank_voq(1, 3) + 1), data, EXPECT_OKAY);
+      reg_read(pipe_addr(0, 12'h609), data, EXPECT_OKAY);
+      wait_quiet();
+    end
 
     // Core reset at several points of a register write
     phase = "R4 core reset during a write";
@@ -1738,6 +1782,205 @@ module voq_top_tb;
     read_counter(1, voq, word);
   endtask
 
+  // COALESCING BUFFER AND FORWARDING
+  // Queues 0 to 47 and 60 to 63 of each pipe are on the pipe's own bank, and 48 to 59 on the other three
+  bit [8:0] queue_table [8][64];
+
+  task automatic check_queues(int first, int last, bit ages);
+    bit [63:0] word;
+    bit [31:0] data;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = first; i <= last; i++) begin
+        read_counter(k, queue_table[k][i], word);
+        expect_value($sformatf("pipe %0d counter word of queue %0d", k, queue_table[k][i]), word,
+                     model.pipe[k].counter_word(queue_table[k][i]));
+        if (ages) reg_read(pipe_addr(k, 12'h400 + queue_table[k][i]), data);
+      end
+      reg_read(pipe_addr(k, 12'h608), data);
+    end
+  endtask
+
+  // Plays one arrival and one departure a cycle on every pipe, as they meet at the partition pins.
+  // Items index the queue table, -1 for none. A departure spends a cycle in the skid buffer, so it is
+  // sent one cycle ahead of its arrival.
+  task automatic play(int arrivals [$], int departures [$], int dep_cells = 2);
+    @(tick);
+    for (int k = 0; k < 8; k++)
+      if (departures[0] >= 0) depart(k, queue_table[k][departures[0]], dep_cells);
+    for (int i = 0; i < arrivals.size(); i++) begin
+      @(tick);
+      for (int k = 0; k < 8; k++) begin
+        if (arrivals[i] >= 0) arrive(k, queue_table[k][arrivals[i]], 3 + i);
+        if (i + 1 < departures.size() && departures[i + 1] >= 0)
+          depart(k, queue_table[k][departures[i + 1]], dep_cells);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // STATUS after a saturating sequence, then cleared
+  task automatic expect_underflow(string what);
+    bit [31:0] data;
+    for (int k = 0; k < 8; k++) begin
+      reg_read(pipe_addr(k, 12'h608), data);
+      expect_value($sformatf("pipe %0d STATUS after %s", k, what), data, 1);
+      reg_write(pipe_addr(k, 12'h608), 32'd1);
+    end
+  endtask
+
+  // Four queues of the own bank in rotation hold it while departures to 40 others fill every entry.
+  // The bank is then released, and arrivals and departures take the top entries while lane C drains
+  // from the bottom.
+  task automatic fill_and_drain(int round);
+    int order [40];
+    int least_free [8];
+    int arrival_takes [8];
+    int departure_takes [8];
+    for (int i = 0; i < 40; i++) order[i] = (round == 0) ? 8 + i : 47 - i;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 4; i++) rotate_voq[k][i] = queue_table[k][i];
+      rotate_count[k] = 4;
+      rotate_index[k] = 0;
+      cells_max[k] = 1;
+      arr_rate[k] = 100;
+    end
+    cycles(4);
+    for (int i = 0; i < 40; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        depart(k, queue_table[k][order[i]], (round == 0) ? 210 + 5 * (i % 9) : 30 + 7 * (i % 5));
+        if (i < 24 && i % 6 == 5) depart(k, queue_table[k][order[i - 3]], 2);
+        if (i < 24 && i % 9 == 4) depart(k, queue_table[k][48 + i / 9 + 3 * round], 3);
+        if (i < 24 && i % 12 == 7) depart(k, queue_table[k][i % 4], 1);
+      end
+    end
+    for (int k = 0; k < 8; k++) least_free[k] = model.pipe[k].entries;
+    repeat (120) begin
+      @(tick);
+      for (int k = 0; k < 8; k++)
+        if (model.pipe[k].free_entries() < least_free[k]) least_free[k] = model.pipe[k].free_entries();
+    end
+    for (int k = 0; k < 8; k++) begin
+      expect_value($sformatf("pipe %0d fewest free coalescing entries", k), least_free[k], 0);
+      expect_value($sformatf("pipe %0d model depK_ready with the buffer full", k), model.dep_ready[k], 0);
+      arrival_takes[k] = model.pipe[k].arrival_takes;
+      departure_takes[k] = model.pipe[k].departure_takes;
+      arr_rate[k] = 0;
+      rotate_count[k] = 0;
+      for (int e = 31; e >= 24; e--) begin
+        if (e % 2 == 0) depart(k, model.pipe[k].entry_voq[e], 2);
+        else arrive(k, model.pipe[k].entry_voq[e], 5);
+      end
+    end
+    wait_quiet();
+    for (int k = 0; k < 8; k++) begin
+      if (model.pipe[k].arrival_takes == arrival_takes[k])
+        mismatch($sformatf("pipe %0d: no arrival took an entry after the release", k));
+      if (model.pipe[k].departure_takes == departure_takes[k])
+        mismatch($sformatf("pipe %0d: no departure took an entry through lane D", k));
+    end
+  endtask
+
+  task automatic test_coalesce();
+    int taken;
+    bring_up();
+
+    // Queue 26 holds more than 2^18 bytes, and the first fill leaves more than 2^13 bytes pending in
+    // each entry, so the high bits of forwarded words and pending decrements are exercised.
+    phase = "coalescing setup";
+    for (int k = 0; k < 8; k++) begin
+      int bank = k % 4;
+      for (int i = 0; i < 48; i++) queue_table[k][i] = bank_voq(bank, i);
+      for (int i = 0; i < 12; i++) queue_table[k][48 + i] = bank_voq((bank + 1 + i % 3) % 4, 8 + i);
+      for (int i = 0; i < 4; i++) queue_table[k][60 + i] = bank_voq(bank, 48 + i);
+      for (int p = 0; p < 8; p++)
+        for (int i = 0; i < 60; i++)
+          if (i < 48 || p < 6) arrive(k, queue_table[k][i], (i < 48) ? 100 + i + p : 20 + i + p);
+      for (int i = 60; i < 64; i++) arrive(k, queue_table[k][i], 5);
+      fill(k, queue_table[k][26], 7000);
+    end
+    wait_quiet();
+
+    phase = "coalescing buffer, large departures";
+    fill_and_drain(0);
+    phase = "coalescing buffer, reverse order";
+    fill_and_drain(1);
+
+    // Drains, arrivals and departures one, two and three cycles after an update to their queue
+    phase = "forwarding windows";
+    play('{20, 21, 22, 48, -1}, '{-1, 20, -1, -1, -1});
+    play('{23, 24, 48, -1}, '{-1, 23, -1, -1});
+    play('{25, 48, 49, 50, 48, -1}, '{26, -1, -1, -1, -1, -1});
+    play('{51, -1, -1, -1}, '{-1, 51, -1, -1});
+    play('{51, 52, -1, -1}, '{-1, -1, 51, -1});
+    play('{51, 52, 53, -1, -1}, '{-1, -1, -1, 51, -1});
+    for (int k = 0; k < 8; k++) begin
+      for (int age = 2; age <= 3; age++)
+        if (model.pipe[k].drain_window[age] == 0)
+          mismatch($sformatf("pipe %0d: no drain %0d cycles after an update", k, age));
+      if (model.pipe[k].arrival_after_drain == 0)
+        mismatch($sformatf("pipe %0d: no arrival forwarded from three back beside a drain", k));
+    end
+
+    // A third entry drains two cycles after it was written, with no update to its queue in flight
+    phase = "drain of a settled entry";
+    play('{4, 5, 48, 51, 49, -1}, '{6, 7, 54, -1, -1, -1});
+
+    // Pending decrements beyond the depth, taken by an arrival, by lane D and by a drain
+    phase = "saturating pending decrements";
+    play('{0, 60, -1}, '{60, -1, -1}, 20);
+    expect_underflow("a saturating take by an arrival");
+    play('{1, -1, -1}, '{61, 61, -1}, 20);
+    expect_underflow("a saturating take by lane D");
+    play('{2, -1, -1}, '{62, -1, -1}, 20);
+    expect_underflow("a saturating drain");
+
+    // Three queues on three banks in rotation, so every arrival forwards from three back
+    phase = "three-queue rotation";
+    for (int k = 0; k < 8; k++) begin
+      rotate_voq[k][0] = queue_table[k][30];
+      rotate_voq[k][1] = queue_table[k][55];
+      rotate_voq[k][2] = queue_table[k][56];
+      rotate_count[k] = 3;
+      rotate_index[k] = 0;
+      cells_max[k] = 6;
+      arr_rate[k] = 100;
+      dep_cells_max[k] = 3;
+      dep_rate[k] = 100;
+    end
+    cycles(300);
+    wait_quiet();
+
+    // One hot queue releases its bank to departures to 40 others of the bank
+    phase = "hot queue on every pipe";
+    for (int k = 0; k < 8; k++) begin
+      rotate_voq[k][0] = queue_table[k][0];
+      rotate_count[k] = 1;
+      rotate_index[k] = 0;
+      cells_max[k] = 1;
+      arr_rate[k] = 100;
+      for (int i = 0; i < 40; i++) dep_list[k][i] = queue_table[k][8 + i];
+      dep_list_count[k] = 40;
+      dep_list_index[k] = 0;
+      dep_rate[k] = 100;
+    end
+    cycles(12);
+    taken = 0;
+    repeat (100) begin
+      @(tick);
+      for (int k = 0; k < 8; k++) if (model.dep_taken[k]) taken++;
+    end
+    expect_value("departures taken beside the hot queues in 100 cycles", taken, 800);
+    wait_quiet();
+
+    phase = "counters after the coalescing tests";
+    check_queues(0, 47, 1'b0);
+    check_queues(48, 63, 1'b1);
+    $display("INFO pipe 0: %0d departures coalesced, drains %0d/%0d/%0d/%0d by update age, arrivals %0d/%0d/%0d/%0d",
+             model.pipe[0].coalesced, model.pipe[0].drain_window[0], model.pipe[0].drain_window[1],
+             model.pipe[0].drain_window[2], model.pipe[0].drain_window[3], model.pipe[0].arrival_window[0],
+             model.pipe[0].arrival_window[1], model.pipe[0].arrival_window[2], model.pipe[0].arrival_window[3]);
+  endtask
+
   // R6 AND R7: AGES AND COUNTER SNAPSHOTS
   task automatic test_age_counter();
     bit [8:0] voq;
@@ -1861,6 +2104,15 @@ module voq_top_tb;
     reg_read(18'h00048, data);
     expect_value("CONG_THRESH[3] with all bits written", data, 32'h0000_1234);
     reg_write(18'h00048, 32'h0000_8000);
+
+    phase = "pipelined transfers";
+    pipelined_pair(1'b0, 18'h00000, 32'd0, 18'h00004);
+    pipelined_pair(1'b0, 18'h00004, 32'd0, 18'h00000);
+    pipelined_pair(1'b1, 18'h00004, 32'h0011_2233, 18'h00004);
+    pipelined_pair(1'b1, 18'h00044, 32'h0000_7ABC, 18'h00000);
+    pipelined_pair(1'b0, 18'h00044, 32'd0, 18'h00004);
+    reg_write(18'h00004, 32'h0020_0000);
+    reg_write(18'h00044, 32'h0000_8000);
 
     phase = "read-only and unmapped";
     foreach (read_only[i]) begin
@@ -2118,6 +2370,7 @@ module voq_top_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "same_voq":     test_same_voq();
+      "coalesce":     test_coalesce();
       "age_counter":  test_age_counter();
       "registers":    test_registers();
       "random":       test_random();
