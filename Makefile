@@ -234,7 +234,7 @@ ci:
 # stages after placement read route.mk, which adds their settings to the partition's own.
 PARTITION_CPUS         = 0-7
 PARTITION_ROUTE_CONFIG = flow/partition/route.mk
-PARTITION_ROUTE_COMMON = $(PARTITION_COMMON) $(PARTITION_ROUTE_CONFIG) flow/common/pin_tracks.tcl flow/common/parasitics_tree.tcl
+PARTITION_ROUTE_COMMON = $(PARTITION_COMMON) $(PARTITION_ROUTE_CONFIG) flow/partition/pin_access.tcl flow/common/parasitics_tree.tcl
 PARTITION_CTS_HOOKS    = flow/common/clock_tree.tcl flow/common/clock_tree_repair.tcl $(PARTITION_SDC)
 PARTITION_CTS_VIEWS    = $(PARTITION)/cts_views
 PARTITION_ROUTED_VIEWS = $(PARTITION)/routed_views
@@ -316,6 +316,7 @@ TOP_CPUS         = 7-14
 TOP_ROUTE_CONFIG = flow/top/route.mk
 TOP_ROUTE_VIEWS  = $(if $(wildcard $(PARTITION_ROUTED_VIEWS)/voq_partition_fast.lib),$(PARTITION_ROUTED_VIEWS),$(PARTITION_CTS_VIEWS))
 TOP_ROUTE_COMMON = $(TOP_CONFIG) $(TOP_SCAN) flow/common/parasitics.tcl flow/common/parasitics_tree.tcl $(TOP_ROUTE_CONFIG) flow/common/pin_tracks.tcl \
+                   flow/top/spine_capacity.tcl \
                    $(foreach corner,slow fast,$(TOP_ROUTE_VIEWS)/voq_partition_$(corner).lib)
 TOP_CTS_HOOKS    = flow/top/clock_trunk.tcl flow/common/clock_tree_repair.tcl $(TOP_SDC) constraints/voq_top_flow_tree.sdc
 TOP_STAGE        = taskset -c $(TOP_CPUS) $(STAGE)

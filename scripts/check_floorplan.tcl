@@ -107,11 +107,14 @@ set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
 verdict [expr {[llength $macros] == 6 && [llength $banks] == 4 && [llength $ages] == 2}] macro_count \
   "[llength $macros] macros, [llength $banks] counter banks, [llength $ages] age files"
 
+# A macro may stand above the south edge by less than a row, where no row can open below it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
   verdict [expr {[$inst getOrient] in {R0 MY} && [$inst isFixed]}] orientation "$name fixed, [$inst getOrient]"
-  verdict [expr {[$box yMin] == [$core yMin] && [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}] south_edge \
+  set gap [expr {[$box yMin] - [$core yMin]}]
+  verdict [expr {$gap >= 0 && $gap < $row_height && [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}] south_edge \
     "$name at ([um [$box xMin]], [um [$box yMin]])"
 }
 

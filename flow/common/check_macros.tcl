@@ -1,9 +1,11 @@
 # MACRO CHECK
 # Every macro must be fixed, inside the core, on the site grid, turned as MACRO_ORIENTATIONS allows, and clear
-# of every other macro. Where MACROS_ON_SOUTH_EDGE is 1 it must also stand flush with the core's south edge.
+# of every other macro. Where MACROS_ON_SOUTH_EDGE is 1 it must also stand on the core's south edge, or so little
+# above it that no row fits below (the register files stand 24 nm up, to put their pins on the M4 tracks).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -18,7 +20,8 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     utl::error FLW 152 "$name is not inside the core"
   }
-  if {$::env(MACROS_ON_SOUTH_EDGE) && [$box yMin] != [$core yMin]} {
+  set gap [expr {[$box yMin] - [$core yMin]}]
+  if {$::env(MACROS_ON_SOUTH_EDGE) && ($gap < 0 || $gap >= $row_height)} {
     utl::error FLW 156 "$name is not on the core's south edge"
   }
   if {([$box xMin] - [$core xMin]) % $site} {

@@ -21,9 +21,8 @@ export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # ROUTING
-# Pins off the M4 tracks get tracks of their own. Pin columns up to 20 nm off the M5 tracks stay as they are.
-export TRACK_TOLERANCE              = 0.020
-export PRE_GLOBAL_ROUTE_TCL         = $(COMMON_DIR)/pin_tracks.tcl
+# The register files' pins lie on the M4 tracks (see macros.tcl) and are reached along them alone.
+export PRE_GLOBAL_ROUTE_TCL         = $(PARTITION_DIR)/pin_access.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # STREAM

@@ -2,8 +2,8 @@
 # Eight partitions stand in one column between the south and north bands, with a west margin for the
 # arrival buffers and an east spine, as derived in Layout flow, Top floorplan. The north band, 59.4 um
 # deep, is what lies above pipe 0.
-export DIE_AREA  = 0 0 193.32 766.26
-export CORE_AREA = 1.08 1.08 192.24 765.18
+export DIE_AREA  = 0 0 204.12 766.26
+export CORE_AREA = 1.08 1.08 203.04 765.18
 
 export SOUTH_BAND        = 8.1
 export PARTITION_CHANNEL = 11.88

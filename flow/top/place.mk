@@ -8,7 +8,7 @@ export SCAN_BAND   = 5
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
-export LONG_NET_LAYERS        = M5-M7
+export LONG_NET_LAYERS        = M4-M7
 export LONG_NET_SPAN          = 100
 
 # HOOKS

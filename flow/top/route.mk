@@ -3,7 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # CLOCK TRUNK AND TREE
 export CLOCK_PORT             = core_clk
 export OTHER_CLOCK_PORTS      = fabric_clk
-export EAST_SPINE             = 24.84
+export EAST_SPINE             = 35.64
 export TRUNK_BUFFER           = BUFx16f_ASAP7_75t_L
 export TRUNK_SEGMENT          = 100
 export CLOCK_MAX_SKEW         = 30
@@ -24,8 +24,15 @@ export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # ROUTING
-export TRACK_TOLERANCE      = 0.006
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pin_tracks.tcl
+# Global routing counts fewer tracks in the east spine and in the north band's first rows (see spine_capacity.tcl).
+export TRACK_TOLERANCE        = 0.006
+export SPINE_LAYERS           = M5 M7
+export SPINE_ADJUSTMENT       = 0.33
+export NORTH_BAND             = 59.4
+export NORTH_STRIP            = 10.8
+export NORTH_STRIP_LAYERS     = M6
+export NORTH_STRIP_ADJUSTMENT = 0.33
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/spine_capacity.tcl
 
 # FINISH AND STREAM
 # The partitions' own layout is merged into the top's GDS. The register files inside them have none.
