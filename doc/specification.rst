@@ -438,8 +438,9 @@ revision adds about 8% to the cells, and clock tree and repair about 15% to the
 synthesized area, so the base revision sits near 49%. The six macros take
 6 x 8.36 x 33.6 = 1,685 um2.
 
-- The macros stand on the south edge, flush with it, because rows shorter than
-  14 um beside a macro get no taps.
+- The macros stand on the south edge, because rows shorter than 14 um beside a
+  macro get no taps. They sit 24 nm above the core edge, where every M4 pin lies on
+  a routing track, and no row fits below them (run p10).
 - The four counter banks sit in the middle third as two mirrored pairs, pin edges
   facing each other across channels of at least 14 um. The P2 and P3 logic sits
   directly north of them, so the four read buses reach the loop within about
@@ -457,8 +458,7 @@ the synthesis of the base revision with 32 entries (19,800 cells) so that the fi
 revision lands near 51.6%. The layout flow's note derives it.
 
 The top holds the eight partitions in one column, all R0, pipe 0 at the north,
-with 11.88 um channels between them. Its core is 191.16 x 764.1 um and its die
-193.32 x 766.26 um.
+with 11.88 um channels between them. Its die is 204.12 x 766.26 um.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +470,7 @@ with 11.88 um channels between them. Its core is 191.16 x 764.1 um and its die
      - 15.12
      - arrival port buffers, in rows long enough for taps
    * - east spine
-     - 24.84
+     - 35.64
      - decision buffers, occupancy hub and register block at mid-height, repeaters,
        the clock trunk and the vertical broadcast wires
    * - north band
@@ -492,7 +492,9 @@ south band is bounded at 1.0 ns.
 Each pipe's arrival and decision pins are level with its partition's pins.
 Departures and credits are on the north edge in pipe order, AHB-Lite and the test
 ports on the south edge. The top routes signals on M1 to M7, with every partition
-net and every long top net on M5 to M7. M8 and M9 carry its power grid, which
+net and every long top net on M4 to M7. The spine was widened from 24.84 um to
+35.64 um when detailed routing could not separate the 420 north-south wires that
+global routing had packed into its west third (run t08). M8 and M9 carry its power grid, which
 reaches the partitions' M6 pins through via stacks where the straps cross them, with
 M9 straps every 15 um.
 
