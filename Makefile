@@ -357,6 +357,36 @@ gds-top: route-top gds-partition
 	  $(TOP_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(TOP_ROUTE_COMMON) -- \
 	  $(TOP_ROUTE_ENV) $(call top_steps,gds)
 
+# TOP ECO
+# One round of timing repair on the routed top with its extracted parasitics, in a folder of its own. The
+# repaired database there is the input of the final stages, which give the extracted timing, the DEF and the GDS.
+TOP_ECO         = build/flow/voq_top_eco
+TOP_ECO_RESULTS = $(TOP_ECO)/results/asap7/voq_top/base
+TOP_ECO_REPORTS = $(TOP_ECO)/reports/asap7/voq_top/base
+top_eco_steps   = $(call layout,$(TOP_ROUTE_CONFIG),$(TOP_ECO),$(1))
+
+.PHONY: eco-top gds-eco-top
+
+eco-top: route-top
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_before_eco.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_before_eco.sdc
+	$(TOP_STAGE) $(TOP_ECO_RESULTS)/5_route.stamp $(TOP_ECO_RESULTS)/5_route.odb \
+	  $(TOP_ECO_RESULTS)/5_route_before_eco.odb $(TOP_ECO_RESULTS)/5_route_before_eco.sdc $(TOP_ROUTE_COMMON) flow/top/eco.tcl -- \
+	  $(TOP_ROUTE_ENV) $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/top/eco.tcl) '>' $(TOP_ECO)/eco.log '2>&1'
+	grep -h 'FLW-023\|Number of violations' $(TOP_ECO)/eco.log | tail -4
+
+gds-eco-top: eco-top gds-partition
+	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final.stamp $(TOP_ECO_RESULTS)/6_final.def \
+	  $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ROUTE_COMMON) flow/top/grid_rc.tcl -- \
+	  $(TOP_ROUTE_ENV) $(call top_eco_steps,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
+	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final.gds.stamp $(TOP_ECO_RESULTS)/6_final.gds \
+	  $(TOP_ECO_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(TOP_ROUTE_COMMON) -- \
+	  $(TOP_ROUTE_ENV) $(call top_eco_steps,gds)
+	$(TOP_ROUTE_ENV) REPORT_STAGE=6_final $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/common/report_stage_timing.tcl) \
+	  > $(TOP_ECO)/final_timing.log 2>&1
+	head -4 $(TOP_ECO_REPORTS)/6_final_corners.rpt
+
 # OWN CHECKS
 # Scan shift, reset from X, SLVT share and flat timing. They read the placed netlists and DEFs unless the CHECK_*
 # variables name later ones; flat timing estimates parasitics from the databases unless both SPEF files are given.

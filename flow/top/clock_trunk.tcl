@@ -111,3 +111,26 @@ clock_tree_synthesis \
   -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+
+# USEFUL SKEW
+# The upper bits of the occupancy hub's added and removed counts capture the partitions' occupancy outputs
+# across half the die and through the hub's adders. The partitions launch from their own tree, which their
+# views fix at about 220 ps at SS, while the extracted top tree came out 70 ps faster than its estimate, so
+# those registers get a short chain of buffers ahead of their clock pins. Their own paths onward kept over
+# 100 ps of setup slack and their hold over 80 ps at FF.
+set skew_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(SKEW_REGISTERS) [string map {\\ {}} [$inst getName]]]} {
+    set pin [$inst findITerm CLK]
+    dict lappend skew_pins [[$pin getNet] getName] [sta::db_to_sta_pin $pin]
+  }
+}
+dict for {net pins} $skew_pins {
+  set loads $pins
+  for {set stage 0} {$stage < $::env(SKEW_STAGES)} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins $loads \
+      -buffer_name clock_skew_ -net_name clock_skew_net_]
+    set loads [sta::db_to_sta_pin [$buffer findITerm A]]
+  }
+}
+utl::info FLW 221 "[dict size $skew_pins] leaf nets, [llength [concat {*}[dict values $skew_pins]]] registers delayed by $::env(SKEW_STAGES) buffers each"

@@ -12,6 +12,12 @@ export CLOCK_CLUSTER_SIZE     = 24
 export CLOCK_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL            = $(TOP_DIR)/clock_trunk.tcl
 
+# USEFUL SKEW
+# Registers named by the pattern get SKEW_STAGES buffers ahead of their clock pins (see clock_trunk.tcl).
+export SKEW_REGISTERS         = ^u_occupancy_hub\.(added|removed)\[([5-9]|10)\]
+export SKEW_STAGES            = 2
+export SKEW_BUFFER            = BUFx4_ASAP7_75t_L
+
 # REPAIR AFTER THE TREE
 # The flow forgets SDC_FILE by then, so the repair hook reads it under a name of its own. Every later stage
 # reads the constraints against the built tree.
@@ -22,6 +28,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/clock_tree_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
+
+# REPAIR ON THE ROUTED TOP
+# Setup is repaired on the extracted layout with a margin, because the new cells' wires are routed after it.
+# Hold keeps a smaller margin than before routing, since the parasitics are now extracted. At 10 ps the
+# repair added 448 buffers for ends that met hold by 9.8 ps.
+export ECO_SETUP_MARGIN       = 10
+export ECO_HOLD_MARGIN        = 5
 
 # ROUTING
 # Global routing counts fewer tracks in the east spine and in the north band's first rows (see spine_capacity.tcl).

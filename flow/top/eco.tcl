@@ -1,0 +1,78 @@
+# ROUTED DATABASE
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_before_eco.odb 5_route_before_eco.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# ASAP7 has one set of extraction rules, so both corners read the same file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_before_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# CELLS BEFORE THE REPAIR
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+
+# Cells that the repair left alone are locked, so that legalizing moves only the new and resized ones.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 230 "[llength $changed] cells new or changed by the repair"
+
+# ROUTES OF THE CHANGED NETS
+set nets {}
+foreach inst $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 231 "[dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
