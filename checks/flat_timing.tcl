@@ -8,14 +8,6 @@ read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design voq_top
 
-# CONSTRAINTS OF THE MODE
-foreach constraints $::env(SDC) {
-  read_sdc $constraints
-}
-if {$::env(CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
-
 # PARASITICS
 # The partition's file is read once for each copy, under the copy's instance.
 read_spef $::env(TOP_SPEF)
@@ -25,6 +17,19 @@ if {![llength $partitions]} {
 }
 foreach partition $partitions {
   read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
+}
+
+# CONSTRAINTS OF THE MODE
+# With a built tree the port budgets count from the registers' mean clock arrival, which
+# the constraints find from the parasitics, so those are read first.
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+foreach constraints $::env(SDC) {
+  read_sdc $constraints
+}
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
 }
 
 # SLACK
