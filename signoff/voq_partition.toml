@@ -5,6 +5,11 @@ design = "designs/voq_partition.json"
 [vars]
 revision = "base"
 
+[files]
+synth = "build/flow/voq_partition/synth/voq_partition.v"
+def = "build/flow/voq_partition/results/asap7/voq_partition/base/6_final.def"
+gds = "build/flow/voq_partition/results/asap7/voq_partition/base/6_final.gds"
+
 # Port budgets of the partition, from the top's budgets and wires
 [[mode]]
 name = "func"
@@ -102,3 +107,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register bus is 32 bits wide for every partition register, and none of the partition's writable registers is wider than 4 bits"

@@ -1,0 +1,17 @@
+name,figure,value
+voq_partition-base,bench_decision_latency_cycles,6
+voq_partition-base,bench_decisions_per_cycle,8
+voq_partition-base,bench_departures_per_cycle,8
+voq_partition-base,bench_occupancy_lag_cycles,5
+voq_partition-base,cell_area_um2,3595.25
+voq_partition-base,core_area_um2,11106.5
+voq_partition-base,die_area_um2,11594
+voq_partition-base,excepted_endpoints,0
+voq_partition-base,exceptions,2
+voq_partition-base,hold_slack_ns,0.008414
+voq_partition-base,period_ns,1.111
+voq_partition-base,power_mw,42.0274
+voq_partition-base,setup_slack_ns,0.064751
+voq_partition-base,synth_cells,19937
+voq_partition-base,timed_endpoints,17798
+voq_partition-base,wire_length_um,199132
