@@ -533,3 +533,17 @@ own-checks:
 	  if $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	  echo "$$verdict  $$check  $$(($$(date +%s) - start)) s  $(OWN)/$$check.log"; \
 	done; exit $$failed
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the partition's routed views, a whole sign-off run of each level
+# (the partition first, since the top's run asks for its pass), and the own checks on the routed netlists.
+ROUTED_CHECKS = CHECK_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v \
+	CHECK_PARTITION_DEF=$(PARTITION_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def \
+	CHECK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef
+
+signoff: gds-partition routed-views-partition gds-eco-top
+	signoff run signoff/voq_partition.toml -D revision=base
+	signoff run signoff/voq_top.toml -D revision=base -D views=routed_views
+	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS)
+
+.PHONY: signoff
