@@ -19,3 +19,4 @@ p10_pins_on_tracks,6_final,58.4,0.0,8.6,0,0,5340
 t08_spine_and_layers,6_final,-57.8,-154.1,9.8,0,0,99837
 t09_hub_skew_and_eco,6_final,19.3,0.0,10.4,0,0,99819
 s01_partition_signoff,signoff,64.8,0.0,8.4,0,0,5340
+s02_top_signoff,signoff,20.9,0.0,10.1,0,0,6808.5

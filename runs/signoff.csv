@@ -15,3 +15,19 @@ voq_partition-base,setup_slack_ns,0.064751
 voq_partition-base,synth_cells,19937
 voq_partition-base,timed_endpoints,17798
 voq_partition-base,wire_length_um,199132
+voq_top-base,bench_decision_latency_cycles,6
+voq_top-base,bench_decisions_per_cycle,8
+voq_top-base,bench_departures_per_cycle,8
+voq_top-base,bench_occupancy_lag_cycles,5
+voq_top-base,cell_area_um2,6808.52
+voq_top-base,core_area_um2,154318
+voq_top-base,die_area_um2,156409
+voq_top-base,excepted_endpoints,550
+voq_top-base,exceptions,16
+voq_top-base,hold_slack_ns,0.01014
+voq_top-base,max_delays_ns,1
+voq_top-base,period_ns,1.111
+voq_top-base,setup_slack_ns,0.020885
+voq_top-base,synth_cells,25975
+voq_top-base,timed_endpoints,20358
+voq_top-base,wire_length_um,867723
