@@ -150,3 +150,35 @@ by their plusargs.
      - high
      - Each ready is gated with the partition's reset input itself.
      - ``+test=core_reset`` (valid held on every pipe through the reset)
+
+Changes after the review
+------------------------
+
+The implementation changed the architecture in the places below. Each is covered by
+the bench or a layout run, but none has yet been through a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - covered by
+   * - port schedule one stage behind the port registers; decision latency 6 cycles
+     - the bank release looks one arrival ahead (S1), which must come from a
+       register
+     - ``+test=workload`` (latency figure), ``+test=hot_voq``
+   * - ``cong_level`` and ``occ_free`` registered at the partition pins; occupancy
+       lag 5 cycles, the bound
+     - the first top placement missed by 345 ps on these wires (run t04)
+     - ``+test=lag`` (lag measured from decisions), runs p07 and t05
+   * - credit change in two registered steps, thresholds copied into the tracker
+     - the eight-operand change and the level compare missed at placement
+     - ``+test=lag`` (level seen four edges after a grant), run t05
+   * - ``depK_ready`` from ``init_done`` registered in the north band
+     - ``init_done`` from pipe 6 missed the 555 ps output budget by 290 ps
+     - ``+test=core_reset``, run t05
+   * - north band 59.4 um, spine 35.64 um, register block at mid-height, chains
+       through pipes 7, 5, 3, 1, 0, 2, 4, 6
+     - the credit tracker's size, routing crowding in the spine, chain length
+     - runs t05, t08, own scan-shift check

@@ -17,7 +17,7 @@ decision pins on the east edge and every other pin on the north edge.
 
 ## Status
 
-Figures come from the runs named beside them, made on commit `@COMMIT@` or
+Figures come from the runs named beside them, made on commit `4b10c63` or
 earlier; `runs/` holds a record of each.
 
 - **Signed off:** the partition `voq_partition`, base revision: a whole
