@@ -547,3 +547,22 @@ signoff: gds-partition routed-views-partition gds-eco-top
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS)
 
 .PHONY: signoff
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, gathered by revision for chip integration.
+HANDOFF = build/handoff/base
+
+handoff: gds-partition routed-views-partition gds-eco-top
+	mkdir -p $(HANDOFF)/voq_partition $(HANDOFF)/voq_top
+	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/voq_partition/voq_partition.gds
+	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/voq_partition/voq_partition.v
+	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/voq_partition/voq_partition.spef
+	cp $(PARTITION_ROUTED_VIEWS)/voq_partition.lef $(PARTITION_ROUTED_VIEWS)/voq_partition_*.lib $(HANDOFF)/voq_partition/
+	cp constraints/voq_partition_func.sdc constraints/voq_partition_shift.sdc constraints/voq_partition_scan.sdc $(HANDOFF)/voq_partition/
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/voq_top/voq_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/voq_top/voq_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/voq_top/voq_top.spef
+	cp constraints/voq_top_func.sdc constraints/voq_top_shift.sdc constraints/voq_top_scan.sdc $(HANDOFF)/voq_top/
+	ls -l $(HANDOFF)/voq_partition $(HANDOFF)/voq_top
+
+.PHONY: handoff

@@ -1,0 +1,88 @@
+Integration notes
+=================
+
+Ouray-VOQ is delivered as one hard macro, ``voq_top``, which holds eight copies of
+the hardened partition ``voq_partition``. The ingress pipelines connect on the west
+edge, the buffer manager on the east edge, the fabric interface and the dequeue
+scheduler on the north edge, and the register fabric and test on the south edge.
+Ports, formats, registers and cycle rules are in the interface note (Ouray-VOQ
+interface).
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of the base revision in ``build/handoff/base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - views
+   * - ``voq_top``
+     - GDS (partitions merged), routed netlist, SPEF, SDC by mode (``func``,
+       ``shift``) and the scan-port constraints
+   * - ``voq_partition``
+     - GDS, LEF, Liberty at the slow, typical and fast corners, routed netlist,
+       SPEF, SDC by mode
+
+The partition's Liberty views are written from its routed layout, one corner to a
+session, from constraints without a driving cell on the clock port, so their arcs
+carry no input slew that the top does not have. The register-file macros have a
+typical view only, so paths through them carry a 10% derate both ways.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` (1.111 ns) enters the east edge between pipes 3 and 4, where the
+  trunk runs north and south in the spine. ``fabric_clk`` (2.0 ns) enters the south
+  edge. The two are asynchronous, and the block contains every crossing between
+  them.
+- ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and
+  synchronized inside the block. A core reset takes effect at the partitions four
+  core cycles after the pin is sampled low, and the ready outputs fall in that
+  cycle. The readies rise 134 core cycles after the reset is released (135 for
+  ``depK_ready``), once the initialisation walk has cleared the counters.
+- ``fabric_rst_n`` must stay low for at least three ``fabric_clk`` edges.
+  ``ahb_hreadyout`` is held low through a fabric reset and two edges after it, so a
+  transfer that the master starts as the reset ends waits instead of being lost.
+  This differs from the usual AHB-Lite convention of HREADYOUT high in reset.
+
+Port budgets
+------------
+
+The budgets outside the pins are those of the interface note: 445 ps for
+arrivals and decisions, 555 ps for departures, 610 ps for fabric credits (all on
+``core_clk``), and 1.0 ns for AHB-Lite on ``fabric_clk``. They count from the mean
+clock arrival at the block's registers. Each pipe's arrival and decision pins stand
+level with its partition, in pipe order, so the adjacent blocks see eight short
+and equal routes.
+
+Test
+----
+
+``scan_en`` selects shift, and also enables every clock gate. ``test_mode`` makes
+the reset synchronizers pass the reset pins straight through. There are six
+chains, all shifting at 10 ns: chains 0 to 3 run through the eight partitions in
+the order 7, 5, 3, 1, 0, 2, 4, 6 (8,208 to 8,216 flops each), chain 4 holds the
+top's core-clock registers (3,622) and chain 5 its fabric-clock registers (93).
+No chain crosses a clock domain. The reset synchronizers are not scanned.
+
+Power
+-----
+
+The block routes signals on M1 to M7. M8 and M9 carry its supply grid, with M9
+straps over every partition at 15 um or closer, and each partition takes its supply
+through via stacks to its M6 pins. The grid is planned to be fed from bumps on a
+40 um pitch for each rail; the bump positions are not yet given to the IR check. The
+static IR-drop budget is 3% for each rail, shared as 2.2% for the top and 0.8%
+inside the partition.
+
+Known limits of this delivery
+-----------------------------
+
+- The partition is signed off. The top is not: its whole sign-off run fails where
+  the partition's RTL lacks the scan ports that its layout adds, and on 96 top
+  ports without a buffer of their own (run s02).
+- The top's static IR drop has not been measured, and the partition's was fed at
+  its M6 pins rather than at the top's via stacks.
+- The final revision (ECN marking and early drop) is not part of this delivery.

@@ -84,6 +84,8 @@ of both levels, and the floorplan checks, and ends with a pass and fail count.
 | `make own-checks` | scan shift, reset from X, SLVT share and flat timing |
 | `make route-partition`, `make route-top` | clock tree and routing (first pass, not clean) |
 | `make images` | the layout pictures |
+| `make signoff` | both levels to GDS, a whole sign-off run of each, and the own checks on the routed netlists |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/base` |
 
 `build/` holds every generated file and is never committed. Each stage is redone
 when the content of its inputs changes.
@@ -100,7 +102,7 @@ the ASAP7 platform and our own hooks in `flow/`. Verilator runs the testbench.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | Verilog of the partition, the top and the wrappers |
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode |
