@@ -101,14 +101,14 @@ by their plusargs.
      - The macro grid crosses the strips with M5 straps. The SRAM wrapper gates
        both macro clocks on the enables. The IR budget uses Liberty energy plus
        3 mW a macro.
-     - Partition power and ir checks (not yet run)
+     - Partition power and ir checks (run s01)
    * - R12
      - The partition's IR check feeds every M6 pin and the top's ends at those pins,
        so the drop between sparse via stacks is counted by neither.
      - medium
      - M9 straps over every partition at 15 um or closer, and the partition's IR
        check is fed at the top's via-stack positions.
-     - Partition and top ir checks (not yet run)
+     - Partition ir check fed at the top's via stacks (run s01, 0.74%); top ir check not yet measured
    * - S1
      - VOQs 0 and 4 share bank 0. An arrival to VOQ 0, then an arrival to VOQ 0
        with a departure from VOQ 4 and no more VOQ 0 traffic. If the second

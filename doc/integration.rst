@@ -83,6 +83,6 @@ Known limits of this delivery
 - The partition is signed off. The top is not: its whole sign-off run fails where
   the partition's RTL lacks the scan ports that its layout adds, and on 96 top
   ports without a buffer of their own (run s02).
-- The top's static IR drop has not been measured, and the partition's was fed at
-  its M6 pins rather than at the top's via stacks.
+- The top's static IR drop has not been measured. The partition's, fed at the
+  top's via stacks, is 0.74% against its 0.8% share (run s01).
 - The final revision (ECN marking and early drop) is not part of this delivery.

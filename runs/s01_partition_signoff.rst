@@ -10,6 +10,11 @@ The first run failed two checks. ``structure`` listed 28 unread inputs,
 register is wider than 4 bits, so they are now allowed with that reason. ``record``
 had no row in ``runs/signoff.csv``. A second whole run with ``--record`` passed.
 
+A third whole run fed the IR-drop check at the 196 via stacks of each rail where the
+top's M7 straps cross the partition's M6 pins in the routed top (run t09), in place
+of the whole M6 pins. The drop rose from 0.34% to 0.74%, inside the partition's
+0.8%, and the run passed again.
+
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed
@@ -33,14 +38,11 @@ had no row in ``runs/signoff.csv``. A second whole run with ``--record`` passed.
      - 48.1%
    * - power on the workload
      - 42.0 mW, 32.9 mW of it in the six register files
-   * - static IR drop
-     - 0.34%
+   * - static IR drop, fed at the top's via stacks
+     - 0.74% (5.2 mV); 0.34% when fed over the whole M6 pins
 
 What this run leaves out, as its notes say:
 
-- The IR drop is fed over the partition's 14 M6 pin shapes of each rail, not yet at
-  the via-stack positions of the top's grid, so the drop between those feeds is not
-  counted.
 - Paths through the register files rest on their typical-only view, and their power
   on Liberty and the specification's 3 mW, so power and IR drop are estimates.
 - The DRC deck ran on 36 of 128 windows. ASAP7 has no LVS deck, so LVS traced metal

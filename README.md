@@ -31,8 +31,7 @@ earlier; `runs/` holds a record of each.
   lacks the scan ports that its layout adds (macros, gate simulation, power, IR
   drop, equivalence of the partitions' inputs) and on 96 top ports without a
   buffer; flat timing across the hierarchy misses hold at FF by 9.6 ps on the skid
-  buffers' input ports; the partition's IR check is fed at its M6 pins, not yet at
-  the top's via-stack positions. Each miss stands in `signoff/pending`. RTL freeze
+  buffers' input ports. Each miss stands in `signoff/pending`. RTL freeze
   is not declared, and the final revision (ECN and early drop) is not started.
 - **Not signed off** at the top level, so the block as a whole is not signed off.
 
@@ -53,7 +52,7 @@ files are kept as they are, and `signoff/pending` lists the difference.
 | SLVT share | at most 32% of cells | 1.4% partition, 18.8% top's own cells, 5.3% whole design | own check on p10/t09 |
 | partition outline | about 2:1, 52% for the final | die 151.2 x 76.68 um, 48.1% base | s01 |
 | channels between partitions | at most 12 um | 11.88 um | t05, top floorplan check |
-| static IR drop, partition | 0.8% of the 3% | 0.34% (fed at M6 pins) | s01 |
+| static IR drop, partition | 0.8% of the 3% | 0.74%, fed at the top's 196 via stacks of each rail | s01 |
 | static IR drop, top | 2.2% of the 3% | not measured: the power run does not build (see Status) | s02 |
 | throughput | 8 decisions and 8 departures a cycle | 8.000 and 8.000 | s01 (bench `+test=workload`) |
 | decision latency | at most 7 cycles | 6 | s01 (bench) |
