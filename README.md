@@ -17,7 +17,7 @@ decision pins on the east edge and every other pin on the north edge.
 
 ## Status
 
-Figures come from the runs named beside them, made on commit `4b10c63` or
+Figures come from the runs named beside them, made on commit `068504e` or
 earlier; `runs/` holds a record of each.
 
 - **Signed off:** the partition `voq_partition`, base revision: a whole
@@ -58,7 +58,7 @@ files are kept as they are, and `signoff/pending` lists the difference.
 | decision latency | at most 7 cycles | 6 | s01 (bench) |
 | occupancy lag | at most 5 cycles | 5 | s01 (bench `+test=lag`) |
 | partition size | about 22,000 cells | 19,937 after synthesis | s01 |
-| top size | about 14,000 cells of its own | 26,189 after synthesis | t06 |
+| top size | about 14,000 cells of its own | 25,975 after synthesis | s02 |
 | coverage | 90% lines and branches | passes at both levels | s01, CI |
 | mutants | 85% all, 70% control | partition 27/30 and 20/20, top 27/30 and 19/20 | s01, CI |
 | scan | full scan, 4 chains a partition | 4 chains of 1,026 to 1,027 flops; 6 top chains; every chain shifts intact | own check on p10/t09 |
@@ -68,10 +68,12 @@ files are kept as they are, and `signoff/pending` lists the difference.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-uses. It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, synthesis and the partition's layout through placement, the equivalence
-check of the placed netlist against the RTL, the sign-off command's early check
-of both levels, and the floorplan checks, and ends with a pass and fail count.
+uses. It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, synthesis and layout of both levels through placement, the
+equivalence check of the placed partition against the RTL, the sign-off command's
+early check of both placed layouts, and the floorplan checks with their tests on
+wrong inputs, and ends with a pass and fail count. It took about 14 minutes on
+this machine.
 
 | target | what it builds |
 | --- | --- |
