@@ -24,13 +24,14 @@ done
 rm -rf "$folder"
 mkdir -p "$folder/in"
 cd "$folder"
-gatesyn ref --top "$top" $(for lib in $liberty; do echo --lib $lib; done) \
+gatesyn ref --top "$top" $(for lib in $liberty; do echo --lib $lib; done) --remove-port scan_out \
   -o in/reference.v --findings in/findings.txt $rtl > reference.log 2>&1
 cp -r "$stages" in/stages
 
 # NETLIST
-# The flow added the scan ports, which the RTL lacks. A copy of the netlist ties the scan inputs low and
-# keeps the scan outputs as wires; the job holds the scan enable low, so the mission logic is compared alone.
+# The RTL ties the scan outputs low and the layout drives them from the chains, so they leave the reference
+# and a copy of the netlist. The job holds the scan enable low, and the scan inputs stay, so the proof
+# also shows that they reach no mission logic.
 python3 - "$netlist" in/netlist.v "$top" <<'SCRIPT'
 import re
 import sys
@@ -39,16 +40,11 @@ source, target, top = sys.argv[1:]
 text = open(source).read()
 header = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
 ports = [port.strip() for port in header.group(1).split(",")]
-kept = ", ".join(port for port in ports if port not in ("scan_in", "scan_out"))
+kept = ", ".join(port for port in ports if port != "scan_out")
 text = text[:header.start(1)] + kept + text[header.end(1):]
-
-def tie_low(match):
-    bus = match.group(1) or ""
-    width = int(re.search(r"\d+", bus).group(0)) + 1 if bus else 1
-    return "  wire %sscan_in;\n  assign scan_in = %d'b0;" % (bus, width)
-
-text = re.sub(r"^\s*input\s+(\[\d+:\d+\]\s*)?scan_in\s*;", tie_low, text, flags=re.M)
-text = re.sub(r"^\s*output\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"  wire \1scan_out;", text, flags=re.M)
+text, count = re.subn(r"^(\s*)output(\s+(\[\d+:\d+\]\s*)?scan_out\s*;)", r"\1wire\2", text, flags=re.M)
+if count != 1:
+    sys.exit("no scan_out output in %s" % source)
 open(target, "w").write(text)
 SCRIPT
 
