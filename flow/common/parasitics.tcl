@@ -4,7 +4,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # SCAN PORT CONSTRAINTS
-# The scan ports exist from the first placement on, and every later step reads their budgets again.
+# The scan ports exist from synthesis on, and every step of the layout reads their budgets again.
 if {[llength [get_ports -quiet scan_in*]]} {
   utl::redirectStringBegin
   read_sdc $::env(SCAN_SDC_FILE)

@@ -54,7 +54,14 @@ set north [port_names {core_rst_n dep_ready dep_valid dep_data[*] cong_level[*] 
 set north [linsert $north [expr {[llength $north] / 2}] core_clk]
 spread_pins $north $::env(PIN_LAYER_NORTH_SOUTH) north 1.0 [expr {$width - $::env(SCAN_PIN_SPAN)}]
 
-set placed [llength [concat $west $east $north]]
+# The scan ports take the east end of the north edge, each chain's input beside its output.
+set scan {}
+foreach input [port_names {scan_in[*]}] {
+  lappend scan $input [string map {scan_in scan_out} $input]
+}
+spread_pins $scan $::env(PIN_LAYER_NORTH_SOUTH) north [expr {$width - $::env(SCAN_PIN_SPAN)}] $width
+
+set placed [llength [concat $west $east $north $scan]]
 if {$placed != [llength [all_inputs]] + [llength [all_outputs]]} {
   utl::error FLW 101 "$placed pins placed, but the design has [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports"
 }

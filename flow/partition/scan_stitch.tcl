@@ -17,19 +17,37 @@ set flops [lsort -integer -index 1 $flops]
 set chains $::env(SCAN_CHAINS)
 set band [ord::microns_to_dbu $::env(SCAN_BAND)]
 
-proc new_port {name direction net} {
-  set port [odb::dbBTerm_create $net $name]
-  $port setIoType $direction
-  $port setSigType SIGNAL
-  return $port
-}
-
 proc output_net {inst} {
   set pin [$inst findITerm QN]
   if {[$pin getNet] eq "NULL"} {
     $pin connect [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
   }
   return [$pin getNet]
+}
+
+# The RTL ties each scan output low. The port leaves its tie for the chain's last flop, and ties that
+# drive nothing else go.
+proc chain_output {name net} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$tied eq "NULL" || [llength [$tied getBTerms]]} return
+  foreach pin [$tied getITerms] {
+    if {![string match TIE* [[[$pin getInst] getMaster] getName]]} return
+  }
+  foreach pin [$tied getITerms] {
+    odb::dbInst_destroy [$pin getInst]
+  }
+  odb::dbNet_destroy $tied
+}
+
+proc chain_input {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {[$port getNet] eq "NULL"} {
+    $port connect [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return [$port getNet]
 }
 
 set total [llength $flops]
@@ -47,26 +65,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set ordered [lsort -integer -index 2 [lsort -integer -index 1 $ordered]]
 
-  set net [odb::dbNet_create $block scan_in\[$chain\]]
-  new_port scan_in\[$chain\] INPUT $net
+  set net [chain_input scan_in\[$chain\]]
   foreach flop $ordered {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
   }
-  new_port scan_out\[$chain\] OUTPUT $net
+  chain_output scan_out\[$chain\] $net
   utl::info FLW 140 "scan chain $chain holds $count flops"
-}
-
-# SCAN PINS
-set die [$block getDieArea]
-set width [ord::dbu_to_microns [$die dx]]
-set height [ord::dbu_to_microns [$die dy]]
-set step [expr {$::env(SCAN_PIN_SPAN) / (2.0 * $chains)}]
-set position [expr {$width - $::env(SCAN_PIN_SPAN) + $step / 2}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  foreach name [list scan_in\[$chain\] scan_out\[$chain\]] {
-    place_pin -pin_name $name -layer $::env(PIN_LAYER_NORTH_SOUTH) -location [list $position $height] -force_to_die_boundary
-    set position [expr {$position + $step}]
-  }
 }

@@ -58,6 +58,13 @@ set south [port_names {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb
                        ahb_hreadyout ahb_hresp ahb_hrdata* fabric_clk fabric_rst_n scan_en test_mode}]
 spread_pins $south $::env(PIN_LAYER_NORTH_SOUTH) 0 1.0 [expr {$width - $::env(SCAN_PIN_SPAN)}]
 
+# The scan ports take the east end of the south edge, each chain's input beside its output.
+set scan {}
+foreach input [port_names {scan_in[*]}] {
+  lappend scan $input [string map {scan_in scan_out} $input]
+}
+spread_pins $scan $::env(PIN_LAYER_NORTH_SOUTH) 0 [expr {$width - $::env(SCAN_PIN_SPAN)}] $width
+
 # The core clock and reset enter the channel between pipes 3 and 4.
 set above [[dict get $partitions 3] getBBox]
 set below [[dict get $partitions 4] getBBox]
@@ -65,7 +72,7 @@ set middle [ord::dbu_to_microns [expr {([$above yMin] + [$below yMax]) / 2}]]
 place_pin -pin_name core_clk -layer $::env(PIN_LAYER_WEST_EAST) -location [list $width [expr {$middle + 1}]] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer $::env(PIN_LAYER_WEST_EAST) -location [list $width [expr {$middle - 1}]] -force_to_die_boundary
 
-set total [expr {[llength $placed] + [llength $north] + [llength $south] + 2}]
+set total [expr {[llength $placed] + [llength $north] + [llength $south] + [llength $scan] + 2}]
 if {$total != [llength [all_inputs]] + [llength [all_outputs]]} {
   utl::error FLW 101 "$total pins placed, but the design has [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports"
 }

@@ -1,6 +1,6 @@
 # SCAN
-# The partitions' four chains climb through the odd pipes and come back through the even ones, and the top
-# adds one chain for each clock.
+# The RTL runs the partitions' four chains through the pipes, and the top's own chains, one for each clock,
+# take the next two scan ports.
 export SCAN_CHAINS = 4
 export SCAN_BAND   = 5
 

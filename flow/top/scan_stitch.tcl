@@ -3,20 +3,6 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
-proc new_input {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  set port [odb::dbBTerm_create $net $name]
-  $port setIoType INPUT
-  $port setSigType SIGNAL
-  return $net
-}
-
-proc new_output {name net} {
-  set port [odb::dbBTerm_create $net $name]
-  $port setIoType OUTPUT
-  $port setSigType SIGNAL
-}
-
 proc output_net {inst pin} {
   set term [$inst findITerm $pin]
   if {[$term getNet] eq "NULL"} {
@@ -25,35 +11,29 @@ proc output_net {inst pin} {
   return [$term getNet]
 }
 
-# PARTITION CHAINS
-# The scan pins are on the south edge, so chain k climbs through the odd pipes from pipe 7 and comes
-# back down through the even ones to pipe 6. No hop is longer than two partitions, where a chain in pipe
-# order would run the height of the die from pipe 0 to its scan_out pin.
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
-    regexp {(\d+)$} [$inst getName] -> pipe
-    lappend partitions [list $pipe $inst]
+proc chain_input {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {[$port getNet] eq "NULL"} {
+    $port connect [odb::dbNet_create [ord::get_db_block] $name]
   }
+  return [$port getNet]
 }
-set climbing {}
-set falling {}
-foreach entry [lsort -integer -index 0 $partitions] {
-  if {[lindex $entry 0] % 2} {
-    set climbing [linsert $climbing 0 $entry]
-  } else {
-    lappend falling $entry
+
+# The RTL ties the outputs of the top's own chains low. The port leaves its tie for the chain's last flop,
+# and ties that drive nothing else go.
+proc chain_output {name net} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$tied eq "NULL" || [llength [$tied getBTerms]]} return
+  foreach pin [$tied getITerms] {
+    if {![string match TIE* [[[$pin getInst] getMaster] getName]]} return
   }
-}
-set partitions [concat $climbing $falling]
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set net [new_input scan_in\[$chain\]]
-  foreach entry $partitions {
-    set inst [lindex $entry 1]
-    [$inst findITerm scan_in\[$chain\]] connect $net
-    set net [output_net $inst scan_out\[$chain\]]
+  foreach pin [$tied getITerms] {
+    odb::dbInst_destroy [$pin getInst]
   }
-  new_output scan_out\[$chain\] $net
+  odb::dbNet_destroy $tied
 }
 
 # TOP CHAINS
@@ -103,23 +83,12 @@ foreach clock {core_clk fabric_clk} {
     set ordered [linsert [lrange $ordered 0 end-1] end-1 $last]
   }
 
-  set net [new_input scan_in\[$chain\]]
+  set net [chain_input scan_in\[$chain\]]
   foreach inst $ordered {
     [$inst findITerm SI] connect $net
     set net [output_net $inst QN]
   }
-  new_output scan_out\[$chain\] $net
+  chain_output scan_out\[$chain\] $net
   utl::info FLW 141 "scan chain $chain holds the [llength $ordered] flops of $clock"
   incr chain
-}
-
-# SCAN PINS
-set width [ord::dbu_to_microns [$die dx]]
-set step [expr {$::env(SCAN_PIN_SPAN) / (2.0 * $chain)}]
-set position [expr {$width - $::env(SCAN_PIN_SPAN) + $step / 2}]
-for {set index 0} {$index < $chain} {incr index} {
-  foreach name [list scan_in\[$index\] scan_out\[$index\]] {
-    place_pin -pin_name $name -layer $::env(PIN_LAYER_NORTH_SOUTH) -location [list $position 0] -force_to_die_boundary
-    set position [expr {$position + $step}]
-  }
 }

@@ -5,6 +5,10 @@ module voq_partition #(
   input  wire         core_clk,
   input  wire         core_rst_n,
   input  wire         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [3:0]   scan_in,          // chains are stitched in layout
+  // verilator lint_on UNUSEDSIGNAL
+  output wire [3:0]   scan_out,
 
   input  wire         arr_valid,
   input  wire [47:0]  arr_data,
@@ -64,6 +68,10 @@ module voq_partition #(
   end
 
   assign init_done = done;
+
+  // SCAN CHAIN ENDS
+  // Layout stitches the four chains between these ports and replaces the ties.
+  assign scan_out = 4'b0000;
   assign arr_ready = done & core_rst_n;
   assign dep_ready = departure_ready & core_rst_n;
 

@@ -82,7 +82,11 @@ module voq_top (
   input  wire        fabric_clk,
   input  wire        fabric_rst_n,
   input  wire        scan_en,
-  input  wire        test_mode
+  input  wire        test_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [5:0]  scan_in,           // chains 4 and 5 are stitched in layout
+  // verilator lint_on UNUSEDSIGNAL
+  output wire [5:0]  scan_out
 );
 
   // RESETS
@@ -270,11 +274,22 @@ module voq_top (
     .balance_word    (balance_word)
   );
 
+  // SCAN CHAINS
+  // Chains 0 to 3 climb through the odd pipes from pipe 7 and come back down through the even ones, so
+  // that no hop between partitions is longer than two of them. Chains 4 (core clock) and 5 (fabric clock)
+  // hold the top's own flops and are stitched in layout, which replaces the ties.
+  wire [3:0] pipe_scan_out [0:7];
+
+  assign scan_out[3:0] = pipe_scan_out[6];
+  assign scan_out[5:4] = 2'b00;
+
   // PARTITIONS
   voq_partition u_pipe0 (
     .core_clk   (core_clk),
     .core_rst_n (pipe_rst_n[0]),
     .scan_en    (scan_en),
+    .scan_in    (pipe_scan_out[1]),
+    .scan_out   (pipe_scan_out[0]),
     .arr_valid  (arr0_valid),
     .arr_data   (arr0_data),
     .arr_ready  (arr0_ready),
@@ -302,6 +317,8 @@ module voq_top (
     .core_clk   (core_clk),
     .core_rst_n (pipe_rst_n[1]),
     .scan_en    (scan_en),
+    .scan_in    (pipe_scan_out[3]),
+    .scan_out   (pipe_scan_out[1]),
     .arr_valid  (arr1_valid),
     .arr_data   (arr1_data),
     .arr_ready  (arr1_ready),
@@ -329,6 +346,8 @@ module voq_top (
     .core_clk   (core_clk),
     .core_rst_n (pipe_rst_n[2]),
     .scan_en    (scan_en),
+    .scan_in    (pipe_scan_out[0]),
+    .scan_out   (pipe_scan_out[2]),
     .arr_valid  (arr2_valid),
     .arr_data   (arr2_data),
     .arr_ready  (arr2_ready),
@@ -356,6 +375,8 @@ module voq_top (
     .core_clk   (core_clk),
     .core_rst_n (pipe_rst_n[3]),
     .scan_en    (scan_en),
+    .scan_in    (pipe_scan_out[5]),
+    .scan_out   (pipe_scan_out[3]),
     .arr_valid  (arr3_valid),
     .arr_data   (arr3_data),
     .arr_ready  (arr3_ready),
@@ -383,6 +404,8 @@ module voq_top (
     .core_clk   (core_clk),
     .core_rst_n (pipe_rst_n[4]),
     .scan_en    (scan_en),
+    .scan_in    (pipe_scan_out[2]),
+    .scan_out   (pipe_scan_out[4]),
     .arr_valid  (arr4_valid),
     .arr_data   (arr4_data),
     .arr_ready  (arr4_ready),
@@ -410,6 +433,8 @@ module voq_top (
     .core_clk   (core_clk),
     .core_rst_n (pipe_rst_n[5]),
     .scan_en    (scan_en),
+    .scan_in    (pipe_scan_out[7]),
+    .scan_out   (pipe_scan_out[5]),
     .arr_valid  (arr5_valid),
     .arr_data   (arr5_data),
     .arr_ready  (arr5_ready),
@@ -437,6 +462,8 @@ module voq_top (
     .core_clk   (core_clk),
     .core_rst_n (pipe_rst_n[6]),
     .scan_en    (scan_en),
+    .scan_in    (pipe_scan_out[4]),
+    .scan_out   (pipe_scan_out[6]),
     .arr_valid  (arr6_valid),
     .arr_data   (arr6_data),
     .arr_ready  (arr6_ready),
@@ -464,6 +491,8 @@ module voq_top (
     .core_clk   (core_clk),
     .core_rst_n (pipe_rst_n[7]),
     .scan_en    (scan_en),
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (pipe_scan_out[7]),
     .arr_valid  (arr7_valid),
     .arr_data   (arr7_data),
     .arr_ready  (arr7_ready),
