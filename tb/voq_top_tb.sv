@@ -52,6 +52,11 @@ module voq_top_tb;
   wire               ahb_hresp;
   wire  [31:0]       ahb_hrdata;
 
+  // SCAN
+  // verilator lint_off UNUSEDSIGNAL
+  wire  [5:0]        scan_out;     // chains are stitched in layout
+  // verilator lint_on UNUSEDSIGNAL
+
   // A single slave, so the bus ready is its own
   assign ahb_hready = ahb_hreadyout;
 
@@ -139,7 +144,9 @@ module voq_top_tb;
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .scan_en       (1'b0),
-    .test_mode     (1'b0)
+    .test_mode     (1'b0),
+    .scan_in       (6'b000000),
+    .scan_out      (scan_out)
   );
 
   // REFERENCE MODEL
