@@ -49,7 +49,7 @@ TOP_TAP_HOOKS       = flow/top/floorplan.mk flow/common/tapcell.tcl
 TOP_PDN_HOOKS       = flow/top/floorplan.mk flow/top/pdn.tcl flow/common/check_supplies.tcl
 TOP_SCAN_HOOKS      = flow/top/place.mk flow/top/scan_stitch.tcl
 TOP_PLACE_HOOKS     = flow/top/place.mk flow/top/long_nets.tcl flow/common/check_constraints.tcl
-TOP_RESIZE_HOOKS    = flow/top/place.mk flow/top/release.tcl flow/top/repair.tcl
+TOP_RESIZE_HOOKS    = flow/top/place.mk flow/top/release.tcl flow/top/repair.tcl flow/top/port_buffers.tcl
 TOP_DETAIL_HOOKS    = flow/top/place.mk flow/common/check_placement.tcl flow/common/check_macros.tcl
 
 # PLACEMENT STEPS
@@ -372,7 +372,7 @@ eco-top: route-top
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_before_eco.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_before_eco.sdc
 	$(TOP_STAGE) $(TOP_ECO_RESULTS)/5_route.stamp $(TOP_ECO_RESULTS)/5_route.odb \
-	  $(TOP_ECO_RESULTS)/5_route_before_eco.odb $(TOP_ECO_RESULTS)/5_route_before_eco.sdc $(TOP_ROUTE_COMMON) flow/top/eco.tcl -- \
+	  $(TOP_ECO_RESULTS)/5_route_before_eco.odb $(TOP_ECO_RESULTS)/5_route_before_eco.sdc $(TOP_ROUTE_COMMON) flow/top/eco.tcl flow/top/port_buffers.tcl -- \
 	  $(TOP_ROUTE_ENV) $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/top/eco.tcl) '>' $(TOP_ECO)/eco.log '2>&1'
 	grep -h 'FLW-023\|Number of violations' $(TOP_ECO)/eco.log | tail -4
 

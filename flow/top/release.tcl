@@ -14,9 +14,19 @@ global_placement -incremental -density $::env(PLACE_DENSITY)
 # REPEATERS OF THE PARTITION NETS
 # Timing-driven placement buffers nets while the cells are still far from their final places, and on the
 # nets to and from the partitions those trees zigzag between the west margin and the spine. They are taken
-# out, so that repair builds each tree again on the final placement. Port buffers stay.
+# out, so that repair builds each tree again on the final placement. Port buffers stay, found by their
+# nets, since timing-driven placement renames those it resizes.
 proc repeater {inst} {
-  expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![regexp {^(input|output)\d} [$inst getName]]}
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[[$pin getMTerm] getSigType] eq "SIGNAL" && $net ne "NULL" && [llength [$net getBTerms]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 global repeaters
