@@ -285,6 +285,9 @@ gds-partition: route-partition
 	$(PARTITION_STAGE) $(PARTITION_RESULTS)/6_final.gds.stamp $(PARTITION_RESULTS)/6_final.gds \
 	  $(PARTITION_RESULTS)/6_final.def $(PARTITION_ROUTE_COMMON) -- \
 	  $(call partition_steps,gds)
+	REPORT_STAGE=6_final $(call layout_script,$(PARTITION_ROUTE_CONFIG),$(PARTITION),flow/common/report_stage_timing.tcl) \
+	  > $(PARTITION)/final_timing.log 2>&1
+	head -4 $(PARTITION_REPORTS)/6_final_corners.rpt
 
 # The partition's LEF and timing views after the tree and after routing, one corner a session, from constraints
 # without driving cells. Those after the tree let the top build its own tree before the partition is routed.
