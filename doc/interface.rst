@@ -183,11 +183,11 @@ functional mode, counted from the mean clock arrival at the registers.
      - scan shift enable (also the clock gates' test enable), test mode
    * - ``scan_in*``, ``scan_out*``
      - in, out
-     -
+     - 6, 6
      - shift
      - south
      -
-     - scan chains, added by the implementation flow
+     - scan chains 0 to 5; the RTL ties chains 4 and 5 low until layout stitches them
 
 Partition ports
 ---------------
@@ -264,7 +264,7 @@ Partition ports
      - in, out
      - 4, 4
      - north
-     - scan chains, added by the implementation flow
+     - scan chains; the RTL ties the outputs low until layout stitches them
 
 Handshakes
 ----------

@@ -367,8 +367,10 @@ bounded by a 1.0 ns maximum delay.
 
 The design has full mux-D scan. Clock gates are integrated clock-gate cells behind a
 wrapper, with the test enable tied to ``scan_en``. Each partition has four chains.
-The top joins the partitions' chains (see Floorplan for the order) and adds its
-own, one for each clock domain. No chain crosses a domain, and none ends on a synchronizer's first
+Both levels declare their scan ports in the RTL, with the outputs tied low, and
+layout stitches the flops between them. The top's RTL joins the partitions' chains
+(see Floorplan for the order), and layout adds the top's own, one for each clock
+domain. No chain crosses a domain, and none ends on a synchronizer's first
 stage.
 
 Port budgets of the partition
