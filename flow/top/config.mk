@@ -25,9 +25,8 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
 export SKIP_REPORT_METRICS   = 1
 export OR_SEED               = 1
 
-# Setup repair takes out no buffers. It took the buffers of 96 ports that feed partition pins directly,
-# and every port needs a buffer of its own.
-export SKIP_BUFFER_REMOVAL = 1
-export PORT_BUFFER_CELL    = BUFx3_ASAP7_75t_L
+# Every input keeps a buffer of its own, which setup repair may take out. Placement repair and the ECO
+# give one back to each input that has lost it.
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_L
 include $(TOP_DIR)/floorplan.mk
 include $(TOP_DIR)/place.mk

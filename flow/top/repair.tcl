@@ -3,6 +3,6 @@
 # need sized repeaters, which repair for slew and length alone does not choose. The clock tree step repairs
 # again with real latencies.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100
 
 source $::env(TOP_DIR)/port_buffers.tcl
