@@ -390,6 +390,18 @@ gds-eco-top: eco-top gds-partition
 	  > $(TOP_ECO)/final_timing.log 2>&1
 	head -4 $(TOP_ECO_REPORTS)/6_final_corners.rpt
 
+# FEED POINTS OF THE IR-DROP CHECKS
+# The top is fed from bumps on a 40 um pitch for each rail, with 16 um pads, and each partition at the via
+# stacks where the top's M7 straps cross its M6 pins. Both lists are written into the sign-off configurations
+# from the routed top, and a change shows as a difference in those files.
+power-sources: gds-eco-top
+	LEFS="$(TECH_LEFS) $(PARTITION_ROUTED_VIEWS)/voq_partition.lef" TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def \
+	  PARTITION_MASTER=voq_partition BUMP_PITCH=40 BUMP_PAD=16 BUMP_FIRST=20 \
+	  TOP_CONFIG=signoff/voq_top.toml PARTITION_CONFIG=signoff/voq_partition.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl
+
+.PHONY: power-sources
+
 # OWN CHECKS
 # Scan shift, reset from X, SLVT share and flat timing. They read the placed netlists and DEFs unless the CHECK_*
 # variables name later ones; flat timing estimates parasitics from the databases unless both SPEF files are given.
@@ -410,7 +422,7 @@ CELL_MODELS         = $(OWN)/cells/asap7_L.v $(OWN)/cells/asap7_SL.v
 REGISTER_FILE_MODEL = tb/models/fakeregfile_128x64.v
 
 .PHONY: own-checks scan-shift scan-shift-partition scan-shift-top scan-shift-fails reset-x reset-x-partition reset-x-top reset-x-fails
-.PHONY: vt-share vt-share-partition vt-share-top vt-share-fails flat-timing flat-timing-fails
+.PHONY: vt-share vt-share-partition vt-share-top vt-share-fails flat-timing flat-timing-fails floorplan-targets
 
 # The kit has Verilog models for RVT alone, so the LVT and SLVT models come from the typical Liberty.
 $(OWN)/cells/asap7_%.v: checks/cell_models.py
@@ -470,6 +482,16 @@ reset-x-fails: $(CELL_MODELS)
 	grep -q 'init_done unknown' $(OWN)/reset_fails/run.log
 	grep -q 'arr_ready unknown' $(OWN)/reset_fails/run.log
 
+# FLOORPLAN TARGETS ON THE LAYOUTS GIVEN
+# The same floorplan checks as in CI, on the DEFs that the CHECK_* variables name: utilization, keep-outs, pin
+# sides, macro orientation, channels, chains and routing layers of the routed layouts.
+CHECK_PARTITION_LEF ?= $(PARTITION_VIEWS)/voq_partition.lef
+
+floorplan-targets: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF)
+	DEF=$(CHECK_PARTITION_DEF) $(FLOORPLAN_CHECK)
+	DEF=$(CHECK_TOP_DEF) LEFS="$(TECH_LEFS) $(CHECK_PARTITION_LEF)" \
+	  SETTINGS="$(TOP_CONFIG) flow/top/floorplan.mk flow/top/place.mk" $(TOP_FLOORPLAN_CHECK)
+
 # SLVT SHARE
 vt-share-partition: $(CHECK_PARTITION_DEF)
 	tclsh checks/vt_share.tcl $(SLVT_LIMIT) $(CHECK_PARTITION_DEF)
@@ -528,7 +550,7 @@ flat-timing-fails: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_TOP_SP
 
 # ALL OWN CHECKS
 # Each check runs whatever the others give, and its log stays in build/own_checks.
-OWN_CHECKS = scan-shift reset-x vt-share flat-timing
+OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets
 
 own-checks:
 	@mkdir -p $(OWN); failed=0; for check in $(OWN_CHECKS); do \
@@ -542,7 +564,8 @@ own-checks:
 # (the partition first, since the top's run asks for its pass), and the own checks on the routed netlists.
 ROUTED_CHECKS = CHECK_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v \
 	CHECK_PARTITION_DEF=$(PARTITION_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def \
-	CHECK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef
+	CHECK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	CHECK_PARTITION_LEF=$(PARTITION_ROUTED_VIEWS)/voq_partition.lef
 
 signoff: gds-partition routed-views-partition gds-eco-top
 	signoff run signoff/voq_partition.toml -D revision=base

@@ -100,10 +100,11 @@ output_ns = [0.0, 0.5]
 
 
 # Feed points of the IR-drop check: the via stacks at which the top's M7 straps cross the
-# partition's M6 supply pins in the top's routed layout (run t09), in partition coordinates.
+# partition's M6 supply pins in the top's routed layout, in partition coordinates. The sources
+# lines are written by scripts/power_sources.tcl (make power-sources).
 [power]
 sources.VDD = [["M6", 9.344, 1.977], ["M6", 9.344, 7.377], ["M6", 9.344, 12.777], ["M6", 9.344, 18.177], ["M6", 9.344, 23.577], ["M6", 9.344, 28.977], ["M6", 9.344, 34.377], ["M6", 9.344, 39.777], ["M6", 9.344, 45.177], ["M6", 9.344, 50.577], ["M6", 9.344, 55.977], ["M6", 9.344, 61.377], ["M6", 9.344, 66.777], ["M6", 9.344, 72.177], ["M6", 20.144, 1.977], ["M6", 20.144, 7.377], ["M6", 20.144, 12.777], ["M6", 20.144, 18.177], ["M6", 20.144, 23.577], ["M6", 20.144, 28.977], ["M6", 20.144, 34.377], ["M6", 20.144, 39.777], ["M6", 20.144, 45.177], ["M6", 20.144, 50.577], ["M6", 20.144, 55.977], ["M6", 20.144, 61.377], ["M6", 20.144, 66.777], ["M6", 20.144, 72.177], ["M6", 30.944, 1.977], ["M6", 30.944, 7.377], ["M6", 30.944, 12.777], ["M6", 30.944, 18.177], ["M6", 30.944, 23.577], ["M6", 30.944, 28.977], ["M6", 30.944, 34.377], ["M6", 30.944, 39.777], ["M6", 30.944, 45.177], ["M6", 30.944, 50.577], ["M6", 30.944, 55.977], ["M6", 30.944, 61.377], ["M6", 30.944, 66.777], ["M6", 30.944, 72.177], ["M6", 41.744, 1.977], ["M6", 41.744, 7.377], ["M6", 41.744, 12.777], ["M6", 41.744, 18.177], ["M6", 41.744, 23.577], ["M6", 41.744, 28.977], ["M6", 41.744, 34.377], ["M6", 41.744, 39.777], ["M6", 41.744, 45.177], ["M6", 41.744, 50.577], ["M6", 41.744, 55.977], ["M6", 41.744, 61.377], ["M6", 41.744, 66.777], ["M6", 41.744, 72.177], ["M6", 52.544, 1.977], ["M6", 52.544, 7.377], ["M6", 52.544, 12.777], ["M6", 52.544, 18.177], ["M6", 52.544, 23.577], ["M6", 52.544, 28.977], ["M6", 52.544, 34.377], ["M6", 52.544, 39.777], ["M6", 52.544, 45.177], ["M6", 52.544, 50.577], ["M6", 52.544, 55.977], ["M6", 52.544, 61.377], ["M6", 52.544, 66.777], ["M6", 52.544, 72.177], ["M6", 63.344, 1.977], ["M6", 63.344, 7.377], ["M6", 63.344, 12.777], ["M6", 63.344, 18.177], ["M6", 63.344, 23.577], ["M6", 63.344, 28.977], ["M6", 63.344, 34.377], ["M6", 63.344, 39.777], ["M6", 63.344, 45.177], ["M6", 63.344, 50.577], ["M6", 63.344, 55.977], ["M6", 63.344, 61.377], ["M6", 63.344, 66.777], ["M6", 63.344, 72.177], ["M6", 74.144, 1.977], ["M6", 74.144, 7.377], ["M6", 74.144, 12.777], ["M6", 74.144, 18.177], ["M6", 74.144, 23.577], ["M6", 74.144, 28.977], ["M6", 74.144, 34.377], ["M6", 74.144, 39.777], ["M6", 74.144, 45.177], ["M6", 74.144, 50.577], ["M6", 74.144, 55.977], ["M6", 74.144, 61.377], ["M6", 74.144, 66.777], ["M6", 74.144, 72.177], ["M6", 84.944, 1.977], ["M6", 84.944, 7.377], ["M6", 84.944, 12.777], ["M6", 84.944, 18.177], ["M6", 84.944, 23.577], ["M6", 84.944, 28.977], ["M6", 84.944, 34.377], ["M6", 84.944, 39.777], ["M6", 84.944, 45.177], ["M6", 84.944, 50.577], ["M6", 84.944, 55.977], ["M6", 84.944, 61.377], ["M6", 84.944, 66.777], ["M6", 84.944, 72.177], ["M6", 95.744, 1.977], ["M6", 95.744, 7.377], ["M6", 95.744, 12.777], ["M6", 95.744, 18.177], ["M6", 95.744, 23.577], ["M6", 95.744, 28.977], ["M6", 95.744, 34.377], ["M6", 95.744, 39.777], ["M6", 95.744, 45.177], ["M6", 95.744, 50.577], ["M6", 95.744, 55.977], ["M6", 95.744, 61.377], ["M6", 95.744, 66.777], ["M6", 95.744, 72.177], ["M6", 106.544, 1.977], ["M6", 106.544, 7.377], ["M6", 106.544, 12.777], ["M6", 106.544, 18.177], ["M6", 106.544, 23.577], ["M6", 106.544, 28.977], ["M6", 106.544, 34.377], ["M6", 106.544, 39.777], ["M6", 106.544, 45.177], ["M6", 106.544, 50.577], ["M6", 106.544, 55.977], ["M6", 106.544, 61.377], ["M6", 106.544, 66.777], ["M6", 106.544, 72.177], ["M6", 117.344, 1.977], ["M6", 117.344, 7.377], ["M6", 117.344, 12.777], ["M6", 117.344, 18.177], ["M6", 117.344, 23.577], ["M6", 117.344, 28.977], ["M6", 117.344, 34.377], ["M6", 117.344, 39.777], ["M6", 117.344, 45.177], ["M6", 117.344, 50.577], ["M6", 117.344, 55.977], ["M6", 117.344, 61.377], ["M6", 117.344, 66.777], ["M6", 117.344, 72.177], ["M6", 128.144, 1.977], ["M6", 128.144, 7.377], ["M6", 128.144, 12.777], ["M6", 128.144, 18.177], ["M6", 128.144, 23.577], ["M6", 128.144, 28.977], ["M6", 128.144, 34.377], ["M6", 128.144, 39.777], ["M6", 128.144, 45.177], ["M6", 128.144, 50.577], ["M6", 128.144, 55.977], ["M6", 128.144, 61.377], ["M6", 128.144, 66.777], ["M6", 128.144, 72.177], ["M6", 138.944, 1.977], ["M6", 138.944, 7.377], ["M6", 138.944, 12.777], ["M6", 138.944, 18.177], ["M6", 138.944, 23.577], ["M6", 138.944, 28.977], ["M6", 138.944, 34.377], ["M6", 138.944, 39.777], ["M6", 138.944, 45.177], ["M6", 138.944, 50.577], ["M6", 138.944, 55.977], ["M6", 138.944, 61.377], ["M6", 138.944, 66.777], ["M6", 138.944, 72.177], ["M6", 149.744, 1.977], ["M6", 149.744, 7.377], ["M6", 149.744, 12.777], ["M6", 149.744, 18.177], ["M6", 149.744, 23.577], ["M6", 149.744, 28.977], ["M6", 149.744, 34.377], ["M6", 149.744, 39.777], ["M6", 149.744, 45.177], ["M6", 149.744, 50.577], ["M6", 149.744, 55.977], ["M6", 149.744, 61.377], ["M6", 149.744, 66.777], ["M6", 149.744, 72.177]]
-sources.VSS = [["M6", 8.48, 1.593], ["M6", 8.48, 6.993], ["M6", 8.48, 12.393], ["M6", 8.48, 17.793], ["M6", 8.48, 23.193], ["M6", 8.48, 28.593], ["M6", 8.48, 33.993], ["M6", 8.48, 39.393], ["M6", 8.48, 44.793], ["M6", 8.48, 50.193], ["M6", 8.48, 55.593], ["M6", 8.48, 60.993], ["M6", 8.48, 66.393], ["M6", 8.48, 71.793], ["M6", 19.28, 1.593], ["M6", 19.28, 6.993], ["M6", 19.28, 12.393], ["M6", 19.28, 17.793], ["M6", 19.28, 23.193], ["M6", 19.28, 28.593], ["M6", 19.28, 33.993], ["M6", 19.28, 39.393], ["M6", 19.28, 44.793], ["M6", 19.28, 50.193], ["M6", 19.28, 55.593], ["M6", 19.28, 60.993], ["M6", 19.28, 66.393], ["M6", 19.28, 71.793], ["M6", 30.08, 1.593], ["M6", 30.08, 6.993], ["M6", 30.08, 12.393], ["M6", 30.08, 17.793], ["M6", 30.08, 23.193], ["M6", 30.08, 28.593], ["M6", 30.08, 33.993], ["M6", 30.08, 39.393], ["M6", 30.08, 44.793], ["M6", 30.08, 50.193], ["M6", 30.08, 55.593], ["M6", 30.08, 60.993], ["M6", 30.08, 66.393], ["M6", 30.08, 71.793], ["M6", 40.88, 1.593], ["M6", 40.88, 6.993], ["M6", 40.88, 12.393], ["M6", 40.88, 17.793], ["M6", 40.88, 23.193], ["M6", 40.88, 28.593], ["M6", 40.88, 33.993], ["M6", 40.88, 39.393], ["M6", 40.88, 44.793], ["M6", 40.88, 50.193], ["M6", 40.88, 55.593], ["M6", 40.88, 60.993], ["M6", 40.88, 66.393], ["M6", 40.88, 71.793], ["M6", 51.68, 1.593], ["M6", 51.68, 6.993], ["M6", 51.68, 12.393], ["M6", 51.68, 17.793], ["M6", 51.68, 23.193], ["M6", 51.68, 28.593], ["M6", 51.68, 33.993], ["M6", 51.68, 39.393], ["M6", 51.68, 44.793], ["M6", 51.68, 50.193], ["M6", 51.68, 55.593], ["M6", 51.68, 60.993], ["M6", 51.68, 66.393], ["M6", 51.68, 71.793], ["M6", 62.48, 1.593], ["M6", 62.48, 6.993], ["M6", 62.48, 12.393], ["M6", 62.48, 17.793], ["M6", 62.48, 23.193], ["M6", 62.48, 28.593], ["M6", 62.48, 33.993], ["M6", 62.48, 39.393], ["M6", 62.48, 44.793], ["M6", 62.48, 50.193], ["M6", 62.48, 55.593], ["M6", 62.48, 60.993], ["M6", 62.48, 66.393], ["M6", 62.48, 71.793], ["M6", 73.28, 1.593], ["M6", 73.28, 6.993], ["M6", 73.28, 12.393], ["M6", 73.28, 17.793], ["M6", 73.28, 23.193], ["M6", 73.28, 28.593], ["M6", 73.28, 33.993], ["M6", 73.28, 39.393], ["M6", 73.28, 44.793], ["M6", 73.28, 50.193], ["M6", 73.28, 55.593], ["M6", 73.28, 60.993], ["M6", 73.28, 66.393], ["M6", 73.28, 71.793], ["M6", 84.08, 1.593], ["M6", 84.08, 6.993], ["M6", 84.08, 12.393], ["M6", 84.08, 17.793], ["M6", 84.08, 23.193], ["M6", 84.08, 28.593], ["M6", 84.08, 33.993], ["M6", 84.08, 39.393], ["M6", 84.08, 44.793], ["M6", 84.08, 50.193], ["M6", 84.08, 55.593], ["M6", 84.08, 60.993], ["M6", 84.08, 66.393], ["M6", 84.08, 71.793], ["M6", 94.88, 1.593], ["M6", 94.88, 6.993], ["M6", 94.88, 12.393], ["M6", 94.88, 17.793], ["M6", 94.88, 23.193], ["M6", 94.88, 28.593], ["M6", 94.88, 33.993], ["M6", 94.88, 39.393], ["M6", 94.88, 44.793], ["M6", 94.88, 50.193], ["M6", 94.88, 55.593], ["M6", 94.88, 60.993], ["M6", 94.88, 66.393], ["M6", 94.88, 71.793], ["M6", 105.68, 1.593], ["M6", 105.68, 6.993], ["M6", 105.68, 12.393], ["M6", 105.68, 17.793], ["M6", 105.68, 23.193], ["M6", 105.68, 28.593], ["M6", 105.68, 33.993], ["M6", 105.68, 39.393], ["M6", 105.68, 44.793], ["M6", 105.68, 50.193], ["M6", 105.68, 55.593], ["M6", 105.68, 60.993], ["M6", 105.68, 66.393], ["M6", 105.68, 71.793], ["M6", 116.48, 1.593], ["M6", 116.48, 6.993], ["M6", 116.48, 12.393], ["M6", 116.48, 17.793], ["M6", 116.48, 23.193], ["M6", 116.48, 28.593], ["M6", 116.48, 33.993], ["M6", 116.48, 39.393], ["M6", 116.48, 44.793], ["M6", 116.48, 50.193], ["M6", 116.48, 55.593], ["M6", 116.48, 60.993], ["M6", 116.48, 66.393], ["M6", 116.48, 71.793], ["M6", 127.28, 1.593], ["M6", 127.28, 6.993], ["M6", 127.28, 12.393], ["M6", 127.28, 17.793], ["M6", 127.28, 23.193], ["M6", 127.28, 28.593], ["M6", 127.28, 33.993], ["M6", 127.28, 39.393], ["M6", 127.28, 44.793], ["M6", 127.28, 50.193], ["M6", 127.28, 55.593], ["M6", 127.28, 60.993], ["M6", 127.28, 66.393], ["M6", 127.28, 71.793], ["M6", 138.08, 1.593], ["M6", 138.08, 6.993], ["M6", 138.08, 12.393], ["M6", 138.08, 17.793], ["M6", 138.08, 23.193], ["M6", 138.08, 28.593], ["M6", 138.08, 33.993], ["M6", 138.08, 39.393], ["M6", 138.08, 44.793], ["M6", 138.08, 50.193], ["M6", 138.08, 55.593], ["M6", 138.08, 60.993], ["M6", 138.08, 66.393], ["M6", 138.08, 71.793], ["M6", 148.88, 1.593], ["M6", 148.88, 6.993], ["M6", 148.88, 12.393], ["M6", 148.88, 17.793], ["M6", 148.88, 23.193], ["M6", 148.88, 28.593], ["M6", 148.88, 33.993], ["M6", 148.88, 39.393], ["M6", 148.88, 44.793], ["M6", 148.88, 50.193], ["M6", 148.88, 55.593], ["M6", 148.88, 60.993], ["M6", 148.88, 66.393], ["M6", 148.88, 71.793]]
+sources.VSS = [["M6", 8.480, 1.593], ["M6", 8.480, 6.993], ["M6", 8.480, 12.393], ["M6", 8.480, 17.793], ["M6", 8.480, 23.193], ["M6", 8.480, 28.593], ["M6", 8.480, 33.993], ["M6", 8.480, 39.393], ["M6", 8.480, 44.793], ["M6", 8.480, 50.193], ["M6", 8.480, 55.593], ["M6", 8.480, 60.993], ["M6", 8.480, 66.393], ["M6", 8.480, 71.793], ["M6", 19.280, 1.593], ["M6", 19.280, 6.993], ["M6", 19.280, 12.393], ["M6", 19.280, 17.793], ["M6", 19.280, 23.193], ["M6", 19.280, 28.593], ["M6", 19.280, 33.993], ["M6", 19.280, 39.393], ["M6", 19.280, 44.793], ["M6", 19.280, 50.193], ["M6", 19.280, 55.593], ["M6", 19.280, 60.993], ["M6", 19.280, 66.393], ["M6", 19.280, 71.793], ["M6", 30.080, 1.593], ["M6", 30.080, 6.993], ["M6", 30.080, 12.393], ["M6", 30.080, 17.793], ["M6", 30.080, 23.193], ["M6", 30.080, 28.593], ["M6", 30.080, 33.993], ["M6", 30.080, 39.393], ["M6", 30.080, 44.793], ["M6", 30.080, 50.193], ["M6", 30.080, 55.593], ["M6", 30.080, 60.993], ["M6", 30.080, 66.393], ["M6", 30.080, 71.793], ["M6", 40.880, 1.593], ["M6", 40.880, 6.993], ["M6", 40.880, 12.393], ["M6", 40.880, 17.793], ["M6", 40.880, 23.193], ["M6", 40.880, 28.593], ["M6", 40.880, 33.993], ["M6", 40.880, 39.393], ["M6", 40.880, 44.793], ["M6", 40.880, 50.193], ["M6", 40.880, 55.593], ["M6", 40.880, 60.993], ["M6", 40.880, 66.393], ["M6", 40.880, 71.793], ["M6", 51.680, 1.593], ["M6", 51.680, 6.993], ["M6", 51.680, 12.393], ["M6", 51.680, 17.793], ["M6", 51.680, 23.193], ["M6", 51.680, 28.593], ["M6", 51.680, 33.993], ["M6", 51.680, 39.393], ["M6", 51.680, 44.793], ["M6", 51.680, 50.193], ["M6", 51.680, 55.593], ["M6", 51.680, 60.993], ["M6", 51.680, 66.393], ["M6", 51.680, 71.793], ["M6", 62.480, 1.593], ["M6", 62.480, 6.993], ["M6", 62.480, 12.393], ["M6", 62.480, 17.793], ["M6", 62.480, 23.193], ["M6", 62.480, 28.593], ["M6", 62.480, 33.993], ["M6", 62.480, 39.393], ["M6", 62.480, 44.793], ["M6", 62.480, 50.193], ["M6", 62.480, 55.593], ["M6", 62.480, 60.993], ["M6", 62.480, 66.393], ["M6", 62.480, 71.793], ["M6", 73.280, 1.593], ["M6", 73.280, 6.993], ["M6", 73.280, 12.393], ["M6", 73.280, 17.793], ["M6", 73.280, 23.193], ["M6", 73.280, 28.593], ["M6", 73.280, 33.993], ["M6", 73.280, 39.393], ["M6", 73.280, 44.793], ["M6", 73.280, 50.193], ["M6", 73.280, 55.593], ["M6", 73.280, 60.993], ["M6", 73.280, 66.393], ["M6", 73.280, 71.793], ["M6", 84.080, 1.593], ["M6", 84.080, 6.993], ["M6", 84.080, 12.393], ["M6", 84.080, 17.793], ["M6", 84.080, 23.193], ["M6", 84.080, 28.593], ["M6", 84.080, 33.993], ["M6", 84.080, 39.393], ["M6", 84.080, 44.793], ["M6", 84.080, 50.193], ["M6", 84.080, 55.593], ["M6", 84.080, 60.993], ["M6", 84.080, 66.393], ["M6", 84.080, 71.793], ["M6", 94.880, 1.593], ["M6", 94.880, 6.993], ["M6", 94.880, 12.393], ["M6", 94.880, 17.793], ["M6", 94.880, 23.193], ["M6", 94.880, 28.593], ["M6", 94.880, 33.993], ["M6", 94.880, 39.393], ["M6", 94.880, 44.793], ["M6", 94.880, 50.193], ["M6", 94.880, 55.593], ["M6", 94.880, 60.993], ["M6", 94.880, 66.393], ["M6", 94.880, 71.793], ["M6", 105.680, 1.593], ["M6", 105.680, 6.993], ["M6", 105.680, 12.393], ["M6", 105.680, 17.793], ["M6", 105.680, 23.193], ["M6", 105.680, 28.593], ["M6", 105.680, 33.993], ["M6", 105.680, 39.393], ["M6", 105.680, 44.793], ["M6", 105.680, 50.193], ["M6", 105.680, 55.593], ["M6", 105.680, 60.993], ["M6", 105.680, 66.393], ["M6", 105.680, 71.793], ["M6", 116.480, 1.593], ["M6", 116.480, 6.993], ["M6", 116.480, 12.393], ["M6", 116.480, 17.793], ["M6", 116.480, 23.193], ["M6", 116.480, 28.593], ["M6", 116.480, 33.993], ["M6", 116.480, 39.393], ["M6", 116.480, 44.793], ["M6", 116.480, 50.193], ["M6", 116.480, 55.593], ["M6", 116.480, 60.993], ["M6", 116.480, 66.393], ["M6", 116.480, 71.793], ["M6", 127.280, 1.593], ["M6", 127.280, 6.993], ["M6", 127.280, 12.393], ["M6", 127.280, 17.793], ["M6", 127.280, 23.193], ["M6", 127.280, 28.593], ["M6", 127.280, 33.993], ["M6", 127.280, 39.393], ["M6", 127.280, 44.793], ["M6", 127.280, 50.193], ["M6", 127.280, 55.593], ["M6", 127.280, 60.993], ["M6", 127.280, 66.393], ["M6", 127.280, 71.793], ["M6", 138.080, 1.593], ["M6", 138.080, 6.993], ["M6", 138.080, 12.393], ["M6", 138.080, 17.793], ["M6", 138.080, 23.193], ["M6", 138.080, 28.593], ["M6", 138.080, 33.993], ["M6", 138.080, 39.393], ["M6", 138.080, 44.793], ["M6", 138.080, 50.193], ["M6", 138.080, 55.593], ["M6", 138.080, 60.993], ["M6", 138.080, 66.393], ["M6", 138.080, 71.793], ["M6", 148.880, 1.593], ["M6", 148.880, 6.993], ["M6", 148.880, 12.393], ["M6", 148.880, 17.793], ["M6", 148.880, 23.193], ["M6", 148.880, 28.593], ["M6", 148.880, 33.993], ["M6", 148.880, 39.393], ["M6", 148.880, 44.793], ["M6", 148.880, 50.193], ["M6", 148.880, 55.593], ["M6", 148.880, 60.993], ["M6", 148.880, 66.393], ["M6", 148.880, 71.793]]
 
 [[macro]]
 name = "fakeregfile_128x64"
