@@ -5,8 +5,8 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 
 
-# DEPARTURE HOLD MARGIN
-# Layout repairs the departure inputs to 25 ps more hold than their budget asks. The skid buffers are
-# clocked late of the registers' mean, and flat timing, whose mean counts every partition register too,
-# found those inputs 9.6 ps short of hold at the fast corner.
-set_input_delay {*}[at_mean_arrival core_clk] -min -25 [get_ports {dep*_valid dep*_data[*]}]
+# NORTH INPUT HOLD MARGIN
+# Layout repairs the departure and credit inputs to 25 ps more hold than their budget asks. The skid
+# buffers and the credit tracker are clocked late of the registers' mean, and flat timing, whose mean
+# counts every partition register too, found those inputs up to 11.2 ps short of hold at the fast corner.
+set_input_delay {*}[at_mean_arrival core_clk] -min -25 [get_ports {dep*_valid dep*_data[*] crd_valid crd_dest[*] crd_count[*]}]
