@@ -27,8 +27,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# Inputs get their buffers ahead of setup repair, which then counts them, and again after it, since
+# it may take some out.
 source $::env(TOP_DIR)/port_buffers.tcl
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+source $::env(TOP_DIR)/port_buffers.tcl
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 
 # Cells that the repair left alone are locked, so that legalizing moves only the new and resized ones.
