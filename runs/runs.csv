@@ -20,3 +20,6 @@ t08_spine_and_layers,6_final,-57.8,-154.1,9.8,0,0,99837
 t09_hub_skew_and_eco,6_final,19.3,0.0,10.4,0,0,99819
 s01_partition_signoff,signoff,64.8,0.0,8.4,0,0,5340
 s02_top_signoff,signoff,20.9,0.0,10.1,0,0,6808.5
+p11_scan_ports,6_final,50.6,0.0,8.1,0,0,5299.8
+s03_partition_signoff,signoff,53.4,0.0,6.6,0,0,5299.8
+t10_scan_ports_and_port_buffers,6_final,5.9,0.0,10.1,0,0,
