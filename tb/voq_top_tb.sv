@@ -1551,6 +1551,33 @@ module voq_top_tb;
       expect_value($sformatf("BUF_SIZE after a core reset %0d fabric cycles into a write", delay), data, 32'h0020_0000);
       wait_ready();
     end
+
+    // Core reset while the second of two back-to-back reads waits for the first one's acknowledge to fall
+    phase = "R4 core reset behind back-to-back reads";
+    for (int delay = 0; delay < 16; delay++) begin
+      int first = ahb_issued;
+      int second_result;
+      bit [31:0] second_data;
+      fork
+        access(1'b0, 18'h00000, 32'd0, EXPECT_EITHER, result, data);
+        begin
+          wait (ahb_issued > first);
+          access(1'b0, 18'h00000, 32'd0, EXPECT_EITHER, second_result, second_data);
+        end
+        begin
+          @(negedge ahb_hreadyout);
+          repeat (delay) @(negedge core_clk);
+          core_reset_pulse(8);
+        end
+      join
+      cycles(30);
+      access(1'b0, 18'h00004, 32'd0, EXPECT_OKAY, result, data);
+      expect_value($sformatf("BUF_SIZE after a core reset %0d core cycles into back-to-back reads", delay), data,
+                   32'h0020_0000);
+      // Stop at a failure, because a slave left waiting stalls every later access until its timeout
+      if (result != RESULT_OKAY) break;
+    end
+    wait_ready();
     for (int k = 0; k < 8; k++) begin
       arr_rate[k] = 60;
       dep_rate[k] = 60;
@@ -2043,6 +2070,22 @@ module voq_top_tb;
     reg_read(pipe_addr(1, 12'h400 + voq), data);
     expect_value("ages after a dropped arrival", data, {16'd1300, 16'd1400});
     read_counter(1, voq, word);
+
+    // Every pipe's age macros, with each write alone in its cycle
+    phase = "R6 ages on every pipe";
+    voq = voq_of(12, 5);
+    for (int k = 0; k < 8; k++) arrive(k, voq, 4, 2000 + k);
+    wait_quiet();
+    for (int k = 0; k < 8; k++) begin
+      reg_read(pipe_addr(k, 12'h400 + voq), data);
+      expect_value($sformatf("pipe %0d ages after one arrival", k), data, {16'(2000 + k), 16'(2000 + k)});
+    end
+    for (int k = 0; k < 8; k++) arrive(k, voq, 4, 2100 + k);
+    wait_quiet();
+    for (int k = 0; k < 8; k++) begin
+      reg_read(pipe_addr(k, 12'h400 + voq), data);
+      expect_value($sformatf("pipe %0d ages after a second arrival", k), data, {16'(2000 + k), 16'(2100 + k)});
+    end
 
     // Packet count crossing bit 32 between the two halves
     phase = "R7 split read";
