@@ -422,7 +422,7 @@ CELL_MODELS         = $(OWN)/cells/asap7_L.v $(OWN)/cells/asap7_SL.v
 REGISTER_FILE_MODEL = tb/models/fakeregfile_128x64.v
 
 .PHONY: own-checks scan-shift scan-shift-partition scan-shift-top scan-shift-fails reset-x reset-x-partition reset-x-top reset-x-fails
-.PHONY: vt-share vt-share-partition vt-share-top vt-share-fails flat-timing flat-timing-fails floorplan-targets
+.PHONY: vt-share vt-share-partition vt-share-top vt-share-fails flat-timing flat-timing-fails floorplan-targets top-ir top-ir-fails
 
 # The kit has Verilog models for RVT alone, so the LVT and SLVT models come from the typical Liberty.
 $(OWN)/cells/asap7_%.v: checks/cell_models.py
@@ -492,6 +492,29 @@ floorplan-targets: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF)
 	DEF=$(CHECK_TOP_DEF) LEFS="$(TECH_LEFS) $(CHECK_PARTITION_LEF)" \
 	  SETTINGS="$(TOP_CONFIG) flow/top/floorplan.mk flow/top/place.mk" $(TOP_FLOORPLAN_CHECK)
 
+# TOP IR DROP
+# Sign-off feeds each partition at 14 points on its centre line. Here every partition is replaced by loads on the
+# via stacks where the top's M7 straps reach its M6 pins, with equal shares of the partition's power, and the grid
+# is fed at the bumps that a sources file lists. The powers are those of the last sign-off runs. The case keeps
+# the first bump of each rail and must fail on the drop.
+CHECK_TOP_IR_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
+TOP_IR = LEFS="$(TECH_LEFS) $(PARTITION_ROUTED_VIEWS)/voq_partition.lef" TOP_DEF=$(CHECK_TOP_IR_DEF) \
+	PARTITION_MASTER=voq_partition PARTITION_REPORT=build/signoff/voq_partition-base/report.json \
+	INSTANCE_POWER=build/signoff/voq_top-base/power/instances.tsv \
+	RC_FILES="$(FLOW_HOME)/platforms/asap7/setRC.tcl flow/top/grid_rc.tcl" SUPPLY=0.7 \
+	LIMIT=$(shell sed -n 's/^ir_drop_pct *= *//p' signoff/voq_top.limits.toml) THREADS=4 \
+	openroad -no_splash -exit checks/top_ir.tcl
+
+top-ir:
+	mkdir -p $(OWN)/top_ir
+	SOURCES=signoff/voq_top.toml OUTPUT=$(OWN)/top_ir $(TOP_IR) > $(OWN)/top_ir/run.log 2>&1; status=$$?; \
+	  grep -h '^VDD \|^VSS \|^power\|top IR drop\|^Error\|ERROR' $(OWN)/top_ir/run.log; exit $$status
+
+top-ir-fails:
+	mkdir -p $(OWN)/top_ir/one_bump
+	! SOURCES=tests/cases/top_ir_sources_one_bump.toml OUTPUT=$(OWN)/top_ir/one_bump $(TOP_IR) > $(OWN)/top_ir/one_bump/run.log 2>&1
+	grep '^FAIL top IR drop' $(OWN)/top_ir/one_bump/run.log
+
 # SLVT SHARE
 vt-share-partition: $(CHECK_PARTITION_DEF)
 	tclsh checks/vt_share.tcl $(SLVT_LIMIT) $(CHECK_PARTITION_DEF)
@@ -550,7 +573,7 @@ flat-timing-fails: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_TOP_SP
 
 # ALL OWN CHECKS
 # Each check runs whatever the others give, and its log stays in build/own_checks.
-OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets
+OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets top-ir
 
 own-checks:
 	@mkdir -p $(OWN); failed=0; for check in $(OWN_CHECKS); do \

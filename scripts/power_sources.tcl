@@ -53,12 +53,14 @@ proc write_sources {file lines} {
 }
 
 # TOP: BUMPS ON M9
-# Each rail has a bump every BUMP_PITCH in both directions, the two rails offset by half a pitch in x and y.
-# A bump's pad feeds every strap of its rail that it covers, at three points along the strap.
+# Each rail has a bump every BUMP_PITCH in both directions. The rails share the rows and alternate along them,
+# so both reach as close to the south and north edges, where pipes 7 and 0 lie. A bump's pad feeds every strap
+# of its rail that it covers, at three points along the strap.
 set pitch [ord::microns_to_dbu $::env(BUMP_PITCH)]
 set pad [ord::microns_to_dbu $::env(BUMP_PAD)]
 set top_lines {}
-foreach rail {VDD VSS} first [list $::env(BUMP_FIRST) [expr {$::env(BUMP_FIRST) + $::env(BUMP_PITCH) / 2.0}]] {
+set first_y [ord::microns_to_dbu $::env(BUMP_FIRST)]
+foreach rail {VDD VSS} first_x [list $::env(BUMP_FIRST) [expr {$::env(BUMP_FIRST) + $::env(BUMP_PITCH) / 2.0}]] {
   set net [$block findNet $rail]
   set strips [straps $net M9]
   if {![llength $strips]} {
@@ -66,8 +68,8 @@ foreach rail {VDD VSS} first [list $::env(BUMP_FIRST) [expr {$::env(BUMP_FIRST) 
   }
   set points {}
   set bumps 0
-  for {set y [ord::microns_to_dbu $first]} {$y + $pad / 2 <= [$die yMax]} {incr y $pitch} {
-    for {set x [ord::microns_to_dbu $first]} {$x + $pad / 2 <= [$die xMax]} {incr x $pitch} {
+  for {set y $first_y} {$y + $pad / 2 <= [$die yMax]} {incr y $pitch} {
+    for {set x [ord::microns_to_dbu $first_x]} {$x + $pad / 2 <= [$die xMax]} {incr x $pitch} {
       set fed 0
       foreach strip $strips {
         lassign $strip x0 y0 x1 y1
