@@ -3,31 +3,32 @@ voq_partition-base,bench_decision_latency_cycles,6
 voq_partition-base,bench_decisions_per_cycle,8
 voq_partition-base,bench_departures_per_cycle,8
 voq_partition-base,bench_occupancy_lag_cycles,5
-voq_partition-base,cell_area_um2,3595.25
+voq_partition-base,cell_area_um2,3614.47
 voq_partition-base,core_area_um2,11106.5
 voq_partition-base,die_area_um2,11594
 voq_partition-base,excepted_endpoints,0
 voq_partition-base,exceptions,2
-voq_partition-base,hold_slack_ns,0.008414
+voq_partition-base,hold_slack_ns,0.006607
 voq_partition-base,period_ns,1.111
-voq_partition-base,power_mw,42.0274
-voq_partition-base,setup_slack_ns,0.064751
-voq_partition-base,synth_cells,19937
+voq_partition-base,power_mw,41.9819
+voq_partition-base,setup_slack_ns,0.053383
+voq_partition-base,synth_cells,19959
 voq_partition-base,timed_endpoints,17798
-voq_partition-base,wire_length_um,199132
+voq_partition-base,wire_length_um,198211
 voq_top-base,bench_decision_latency_cycles,6
 voq_top-base,bench_decisions_per_cycle,8
 voq_top-base,bench_departures_per_cycle,8
 voq_top-base,bench_occupancy_lag_cycles,5
-voq_top-base,cell_area_um2,6808.52
+voq_top-base,cell_area_um2,6836.05
 voq_top-base,core_area_um2,154318
 voq_top-base,die_area_um2,156409
-voq_top-base,excepted_endpoints,550
+voq_top-base,excepted_endpoints,552
 voq_top-base,exceptions,16
-voq_top-base,hold_slack_ns,0.01014
+voq_top-base,hold_slack_ns,0.01004
 voq_top-base,max_delays_ns,1
 voq_top-base,period_ns,1.111
-voq_top-base,setup_slack_ns,0.020885
-voq_top-base,synth_cells,25975
-voq_top-base,timed_endpoints,20358
-voq_top-base,wire_length_um,867723
+voq_top-base,power_mw,353.521
+voq_top-base,setup_slack_ns,0.018511
+voq_top-base,synth_cells,26551
+voq_top-base,timed_endpoints,20359
+voq_top-base,wire_length_um,872071
