@@ -85,7 +85,7 @@ by their plusargs.
        and the outline is frozen at the base.
      - high
      - The outline is sized for the final revision at 52%.
-     - floorplan check on the placed partition (utilisation)
+     - floorplan check on the placed partition in CI, and on the routed one in make signoff (48.2%, run s03)
    * - R10
      - Eight partitions and seven channels fill a 700 um die, leaving no room for
        the credit tracker or the AHB band.
@@ -108,7 +108,8 @@ by their plusargs.
      - medium
      - M9 straps over every partition at 15 um or closer, and the partition's IR
        check is fed at the top's via-stack positions.
-     - Partition ir check fed at the top's via stacks (run s01, 0.74%); top ir check not yet measured
+     - Partition ir check fed at the top's via stacks (runs s01 and s03, 0.74%); the top's check is fed at
+       the bumps (run s04) and stood in for by the own check top-ir (see Integration notes)
    * - S1
      - VOQs 0 and 4 share bank 0. An arrival to VOQ 0, then an arrival to VOQ 0
        with a departure from VOQ 4 and no more VOQ 0 traffic. If the second

@@ -71,18 +71,30 @@ Power
 -----
 
 The block routes signals on M1 to M7. M8 and M9 carry its supply grid, with M9
-straps over every partition at 15 um or closer, and each partition takes its supply
-through via stacks to its M6 pins. The grid is planned to be fed from bumps on a
-40 um pitch for each rail; the bump positions are not yet given to the IR check. The
-static IR-drop budget is 3% for each rail, shared as 2.2% for the top and 0.8%
-inside the partition.
+straps every 15 um for each rail, so every partition lies under several of them,
+and each partition takes its supply through the via stacks where the top's M7
+straps cross its M6 pins (196 a rail). The grid is meant to be fed from bumps on a
+40 um pitch for each rail, the two rails alternating along shared rows, with 16 um
+pads. ``make power-sources`` writes those feed points, and the partition's via
+stacks, into the sign-off configurations. The static IR-drop budget is 3% for each
+rail, shared as 2.2% for the top and 0.8% inside the partition.
+
+The partition's drop, fed at the via stacks, is 0.74% (run s03). At the top, the
+sign-off command places each partition's current at one node on each of its 14
+supply straps, all on the partition's centre line, and reads 5.8%. The partition
+draws that current along the whole of every strap, so we stand in with the own
+check ``top-ir``, which puts an equal share of each partition's power on every one
+of its via stacks and feeds the grid at the same bumps. It reads 2.00% on VDD and
+1.37% on VSS, both worst under pipe 7 (run s04).
 
 Known limits of this delivery
 -----------------------------
 
-- The partition is signed off. The top is not: its whole sign-off run fails where
-  the partition's RTL lacks the scan ports that its layout adds, and on 96 top
-  ports without a buffer of their own (run s02).
-- The top's static IR drop has not been measured. The partition's, fed at the
-  top's via stacks, is 0.74% against its 0.8% share (run s01).
+- The partition is signed off (run s03). The top passes every check of its whole
+  sign-off run but the static IR drop (run s04), which the own check stands in for,
+  so the top is not signed off.
+- The own IR check gives every via stack the same current and treats the bumps as
+  ideal sources, with no bump or package resistance.
+- The register files have a typical view only, so their paths carry a 10% derate
+  and their power rests on their Liberty clock energy and the specification's 3 mW.
 - The final revision (ECN marking and early drop) is not part of this delivery.

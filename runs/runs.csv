@@ -23,3 +23,4 @@ s02_top_signoff,signoff,20.9,0.0,10.1,0,0,6808.5
 p11_scan_ports,6_final,50.6,0.0,8.1,0,0,5299.8
 s03_partition_signoff,signoff,53.4,0.0,6.6,0,0,5299.8
 t10_scan_ports_and_port_buffers,6_final,5.9,0.0,10.1,0,0,
+t11_eco_margin,6_final,41.6,0.0,10.2,0,0,

@@ -11,29 +11,34 @@ occupancy counters and an AHB-Lite register slave. The target is ASAP7 at 900 MH
 
 ![Placed partition: six register files on the south edge, logic to the north](doc/images/voq_partition_placed.png)
 
-The placed partition (run p08): the two age files at the west, the four counter
+The placed partition (run p11): the two age files at the west, the four counter
 banks as two facing pairs in the middle, the arrival pins on the west edge, the
 decision pins on the east edge and every other pin on the north edge.
 
 ## Status
 
-Figures come from the runs named beside them, made on commit `068504e` or
-earlier; `runs/` holds a record of each.
+Figures come from the runs named beside them, made on commit `9033943` or earlier;
+`runs/` holds a record of each.
 
+- **RTL freeze:** the base revision's RTL is frozen at commit `113e28e` (record
+  r01). The frozen outlines are: partition die 151.2 x 76.68 um (core 149.04 x
+  74.52 um, 48.2% used in the base, sized for the final revision's 52%); top die
+  204.12 x 766.26 um (core 201.96 x 764.10 um).
 - **Signed off:** the partition `voq_partition`, base revision: a whole
-  `signoff run` gives SIGNOFF PASS (run s01).
-- **Closed:** specification, interface and design review; the base RTL at full
-  size; the reference model and the self-checking testbench (12 runs); both levels
-  synthesized, placed, clock-tree built, routed without router markers and
-  streamed to GDS; the top meets setup and hold at SS and FF after extraction (run
-  t09); the own scan-shift, reset-from-X and SLVT checks on the routed netlists.
-- **Open:** the top's whole sign-off run (run s02) fails where the partition's RTL
-  lacks the scan ports that its layout adds (macros, gate simulation, power, IR
-  drop, equivalence of the partitions' inputs) and on 96 top ports without a
-  buffer; flat timing across the hierarchy misses hold at FF by 9.6 ps on the skid
-  buffers' input ports. Each miss stands in `signoff/pending`. RTL freeze
-  is not declared, and the final revision (ECN and early drop) is not started.
-- **Not signed off** at the top level, so the block as a whole is not signed off.
+  `signoff run` gives SIGNOFF PASS (run s03).
+- **Top, base revision:** a whole `signoff run` passes every check but the
+  static IR drop (run s04). That check injects each partition's current at the
+  partition's centre line and reads 5.8% against the top's 2.2%; it is listed in
+  `signoff/pending` as a fault of the command, and the own check `top-ir`, with
+  each partition's current spread over its via stacks, stands in (2.00% VDD and
+  1.37% VSS, under pipe 7). The top is therefore **not signed off**, and neither
+  is the block as a whole.
+- **Closed:** specification, interface and design review; the reference model
+  and the self-checking testbench (12 runs); both levels routed with no router
+  markers and streamed to GDS (runs p11, t11); flat timing across the hierarchy,
+  scan shift through all six chains, reset from X, SLVT share and the floorplan
+  targets on the routed layouts.
+- **Open:** the final revision (ECN and early drop) is not started.
 
 The locked planned sizes (44,000 cells for the partition, 28,000 for the top) are
 twice the requirements' estimates of 22,000 and 14,000. The specification records
@@ -44,26 +49,26 @@ files are kept as they are, and `signoff/pending` lists the difference.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, partition | 1.111 ns, slack >= 0 | setup +64.8 ps, hold +8.4 ps, every mode and corner, extracted | s01 |
-| core clock at SS, top | 1.111 ns, slack >= 0 | setup and hold met in every mode and corner, sign-off's own extraction (flow: +19.3 ps setup SS, +10.4 ps hold FF) | s02, t09 |
-| fabric clock | 2.0 ns, 60 ps setup uncertainty | constrained; met in the top's report | t09 |
-| flat timing across the hierarchy | slack >= 0 | setup +20.5 ps SS; hold -9.6 ps FF (open) | own check on t09/p10 |
-| modes | func and shift | both constrained and timed | s01, t09 |
-| SLVT share | at most 32% of cells | 1.4% partition, 18.8% top's own cells, 5.3% whole design | own check on p10/t09 |
-| partition outline | about 2:1, 52% for the final | die 151.2 x 76.68 um, 48.1% base | s01 |
-| channels between partitions | at most 12 um | 11.88 um | t05, top floorplan check |
-| static IR drop, partition | 0.8% of the 3% | 0.74%, fed at the top's 196 via stacks of each rail | s01 |
-| static IR drop, top | 2.2% of the 3% | not measured: the power run does not build (see Status) | s02 |
-| throughput | 8 decisions and 8 departures a cycle | 8.000 and 8.000 | s01 (bench `+test=workload`) |
-| decision latency | at most 7 cycles | 6 | s01 (bench) |
-| occupancy lag | at most 5 cycles | 5 | s01 (bench `+test=lag`) |
-| partition size | about 22,000 cells | 19,937 after synthesis | s01 |
-| top size | about 14,000 cells of its own | 25,975 after synthesis | s02 |
-| coverage | 90% lines and branches | passes at both levels | s01, CI |
-| mutants | 85% all, 70% control | partition 27/30 and 20/20, top 27/30 and 19/20 | s01, CI |
-| scan | full scan, 4 chains a partition | 4 chains of 1,026 to 1,027 flops; 6 top chains; every chain shifts intact | own check on p10/t09 |
-| partition power | estimate 50 to 80 mW | 42.0 mW on the workload | s01 |
-| whole sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL on the items in `signoff/pending` | s01, s02 |
+| core clock at SS, partition | 1.111 ns, slack >= 0 | setup +53.4 ps, hold +6.6 ps (FF), every mode and corner, extracted | s03 |
+| core clock at SS, top | 1.111 ns, slack >= 0 | setup +18.5 ps, hold +10.0 ps (FF), every mode and corner, extracted | s04 |
+| fabric clock | 2.0 ns, 60 ps setup uncertainty | met in every mode and corner | s04 |
+| flat timing across the hierarchy | slack >= 0 | setup +29.0 ps SS, hold +6.5 ps FF, both modes | own check on p11/t11 (f02) |
+| modes | func and shift | both constrained and timed | s03, s04 |
+| SLVT share | at most 32% of cells | 1.6% partition, 20.5% top's own cells, 5.9% whole design | own check on p11/t11 |
+| partition outline | about 2:1, 52% for the final | die 151.2 x 76.68 um, 48.2% base | s03 |
+| channels between partitions | at most 12 um | 11.88 um | own check on t11 |
+| static IR drop, partition | 0.8% of the 3% | 0.74%, fed at the top's 196 via stacks of each rail | s03 |
+| static IR drop, top | 2.2% of the 3% | sign-off 5.8% (partition current at its centre line, see Status); own check 2.00% VDD, 1.37% VSS | s04, own check |
+| throughput | 8 decisions and 8 departures a cycle | 8.000 and 8.000 | s03, s04 (bench `+test=workload`) |
+| decision latency | at most 7 cycles | 6 | s03, s04 (bench) |
+| occupancy lag | at most 5 cycles | 5 | s03, s04 (bench `+test=lag`) |
+| partition size | about 22,000 cells | 19,959 after synthesis | s03 |
+| top size | about 14,000 cells of its own | 26,551 after synthesis | s04 |
+| coverage | 90% lines and branches | partition 100% and 100%, top 98.4% and 96.9% | s03, s04, CI |
+| mutants | 85% all, 70% control | partition 90% and 100%, top 93.3% and 95% | s03, s04, CI |
+| scan | full scan, 4 chains a partition | 4 chains of 1,026 to 1,027 flops; 6 top chains; every chain shifts intact | own check on p11/t11 |
+| partition power | estimate 50 to 80 mW | 42.0 mW on the workload | s03 |
+| whole sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN on the IR drop alone | s03, s04 |
 
 ## Building and testing
 
@@ -82,8 +87,9 @@ this machine.
 | `make equivalence-partition` | the placed partition netlist against the RTL |
 | `make check-floorplan`, `make check-top-floorplan` | floorplan, scan and layer targets on the placed layouts |
 | `make views-partition` | the partition's LEF and timing views for the top |
-| `make own-checks` | scan shift, reset from X, SLVT share and flat timing |
-| `make route-partition`, `make route-top` | clock tree and routing (first pass, not clean) |
+| `make own-checks` | scan shift, reset from X, SLVT share, flat timing, the floorplan targets and the top's IR drop |
+| `make gds-partition`, `make gds-eco-top` | clock tree, routing, the top's ECO and the GDS of each level |
+| `make power-sources` | the feed points of both IR-drop checks, written into the sign-off configurations |
 | `make images` | the layout pictures |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, and the own checks on the routed netlists |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/base` |
