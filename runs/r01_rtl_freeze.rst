@@ -11,7 +11,10 @@ What stood at the freeze:
 - Both levels through layout to GDS with no router markers (runs p11, t11), the partition signed off
   (s03), the top's whole sign-off passing every check but the IR drop (s04).
 - Lines and branches covered 100% and 100% in the partition, 98.4% and 96.9% at the top; mutants
-  killed 90% overall at both levels, 100% (partition) and 95% (top) in control logic.
+  killed 90% (partition) and 93.3% (top) overall, 100% and 95% in control logic. The five survivors
+  change nothing that the interface defines: three reset values that the first edge after reset
+  overwrites while their valid bits are low, an in-flight flag that only adds a register-file read,
+  and a clock gate's test enable, which acts only with ``scan_en`` high.
 - Flat timing, scan shift, reset from X, SLVT share and the floorplan targets pass on the routed
   layouts.
 
