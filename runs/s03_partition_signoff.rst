@@ -46,5 +46,5 @@ s01. It passed every check in about ten minutes on the machine's 15 cores.
 
 The same notes as in s01 hold: the register files' paths and power rest on their typical-only view
 and the specification's 3 mW, so power and IR drop are estimates, and ASAP7 has no LVS deck, so LVS
-traced metal and vias to the cells' pins. The figures in ``runs/signoff.csv`` are still those of s01,
-within the record check's 2%.
+traced metal and vias to the cells' pins. A second whole run on the same layout, with ``--record``,
+passed again and wrote these figures into ``runs/signoff.csv``.
