@@ -601,7 +601,26 @@ signoff: gds-partition routed-views-partition gds-eco-top
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, gathered by revision for chip integration.
 HANDOFF = build/handoff/base
 
-handoff: gds-partition routed-views-partition gds-eco-top
+# The top's own LEF and timing views, one corner a session, for chip integration. The typical corner is
+# named here, since no layout step of the top uses it.
+TOP_ROUTED_VIEWS  = $(TOP_ECO)/routed_views
+TOP_TYPICAL_LIBS  = $(call kit_liberty,TT,LVT SLVT) $(abspath $(PARTITION_ROUTED_VIEWS))/voq_partition_typical.lib
+
+routed-views-top: gds-eco-top
+	mkdir -p $(TOP_ROUTED_VIEWS)
+	grep -hv set_driving_cell $(TOP_SDC) $(TOP_SCAN) > $(TOP_ROUTED_VIEWS)/views.sdc
+	for corner in slow fast typical; do \
+	  $(TOP_STAGE) $(TOP_ROUTED_VIEWS)/$$corner.stamp $(TOP_ROUTED_VIEWS)/voq_top_$$corner.lib \
+	    $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ROUTED_VIEWS)/views.sdc flow/common/write_routed_views.tcl -- \
+	    $(TOP_ROUTE_ENV) "TYPICAL_LIB_FILES=\"$(TOP_TYPICAL_LIBS)\"" \
+	    VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_SDC=$(abspath $(TOP_ROUTED_VIEWS))/views.sdc \
+	    VIEW_FOLDER=$(abspath $(TOP_ROUTED_VIEWS)) \
+	    $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/common/write_routed_views.tcl) '>' $(TOP_ROUTED_VIEWS)/$$corner.log '2>&1' || exit 1; \
+	done
+
+.PHONY: routed-views-top
+
+handoff: gds-partition routed-views-partition gds-eco-top routed-views-top
 	mkdir -p $(HANDOFF)/voq_partition $(HANDOFF)/voq_top
 	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/voq_partition/voq_partition.gds
 	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/voq_partition/voq_partition.v
@@ -611,7 +630,10 @@ handoff: gds-partition routed-views-partition gds-eco-top
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/voq_top/voq_top.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/voq_top/voq_top.v
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/voq_top/voq_top.spef
+	cp $(TOP_ROUTED_VIEWS)/voq_top.lef $(TOP_ROUTED_VIEWS)/voq_top_*.lib $(HANDOFF)/voq_top/
 	cp constraints/voq_top_func.sdc constraints/voq_top_shift.sdc constraints/voq_top_scan.sdc $(HANDOFF)/voq_top/
+	cp $(PARTITION_REPORTS)/6_final_corners.rpt $(HANDOFF)/voq_partition/voq_partition_timing.rpt
+	cp $(TOP_ECO_REPORTS)/6_final_corners.rpt $(HANDOFF)/voq_top/voq_top_timing.rpt
 	ls -l $(HANDOFF)/voq_partition $(HANDOFF)/voq_top
 
 .PHONY: handoff

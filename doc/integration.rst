@@ -19,13 +19,14 @@ Hand-off views
    * - level
      - views
    * - ``voq_top``
-     - GDS (partitions merged), routed netlist, SPEF, SDC by mode (``func``,
-       ``shift``) and the scan-port constraints
+     - GDS (partitions merged), LEF, Liberty at the slow, typical and fast
+       corners, routed netlist, SPEF, SDC by mode (``func``, ``shift``), the
+       scan-port constraints and the timing report of each corner
    * - ``voq_partition``
      - GDS, LEF, Liberty at the slow, typical and fast corners, routed netlist,
-       SPEF, SDC by mode
+       SPEF, SDC by mode and the timing report of each corner
 
-The partition's Liberty views are written from its routed layout, one corner to a
+The Liberty views of both levels are written from the routed layouts, one corner to a
 session, from constraints without a driving cell on the clock port, so their arcs
 carry no input slew that the top does not have. The register-file macros have a
 typical view only, so paths through them carry a 10% derate both ways.
