@@ -95,3 +95,7 @@ max = 7
 [[goal]]
 figure = "bench_occupancy_lag_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 156500
