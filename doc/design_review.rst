@@ -183,3 +183,31 @@ the bench or a layout run, but none has yet been through a review of its own.
        through pipes 7, 5, 3, 1, 0, 2, 4, 6
      - the credit tracker's size, routing crowding in the spine, chain length
      - runs t05, t08, own scan-shift check
+
+Findings after the freeze
+-------------------------
+
+A reading of the frozen base against the AHB-Lite rules found the fault below. The
+RTL was changed for it after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - ``ahb_hreadyout`` is low through a fabric reset and for two edges after it,
+       because the slave's reset comes through a two-flop synchronizer. AHB-Lite
+       requires every slave to drive HREADYOUT high in reset, with HRESETn released
+       synchronously to HCLK, so an integrator's interconnect can stall on the
+       slave or reject it.
+     - high
+     - ``fabric_rst_n`` is taken as released synchronously and timed as an input
+       with the AHB-Lite budget. The slave's registers sample it directly, and
+       ``ahb_hreadyout`` resets high. An address phase at the first edge after the
+       reset is served.
+     - ``+test=fabric_reset``

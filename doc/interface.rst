@@ -62,7 +62,7 @@ A departure always removes one packet.
      - 1 when the packet is admitted
    * - 10
      - ``mark``
-     - ECN mark; always 0 in the base revision
+     - ECN mark, only on an admitted packet; always 0 in the base revision
    * - 12:11
      - ``reason``
      - 0 admitted, 1 dynamic threshold, 2 shared buffer exhausted, 3 early drop (final revision only)
@@ -114,10 +114,10 @@ functional mode, counted from the mean clock arrival at the registers.
    * - ``fabric_rst_n``
      - in
      - 1
-     - async
+     - fabric
      - south
-     -
-     - fabric-domain reset, active low
+     - 1.0 ns
+     - fabric-domain reset, active low, asserted at any time and released synchronously
    * - ``arrK_valid``, ``arrK_data``
      - in
      - 1, 48
@@ -351,12 +351,15 @@ The slave refuses at once, with ERROR, a wrong size, a misaligned address, windo
 to 15, and any access while it sees the core reset flag. An unmapped offset in the
 top window and a write to a read-only register end with ERROR after the handshake.
 
-The slave's own reset follows ``fabric_rst_n`` through its synchronizer, two
-``fabric_clk`` edges late. ``ahb_hreadyout`` is held low from the third edge that
-samples ``fabric_rst_n`` low until the third edge that samples it high, so a
-transfer presented as the reset ends waits instead of being lost. This differs
-from the usual AHB-Lite convention of HREADYOUT high in reset, and
-``fabric_rst_n`` must be held low for at least three ``fabric_clk`` edges.
+``fabric_rst_n`` follows the AHB-Lite rule for HRESETn: it may be asserted at any
+time, and it is released synchronously to ``fabric_clk``, within the AHB-Lite input
+budget of 1.0 ns. ``fabric_clk`` runs through the reset. The slave's registers
+sample ``fabric_rst_n`` directly, with no synchronizer. From the first edge that
+samples it low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the slave
+takes no transfer at any edge that samples it low. An address phase sampled at the
+first edge that samples ``fabric_rst_n`` high is taken and served. It waits with
+``ahb_hreadyout`` low while the handshake recovers from the reset (see the
+specification, section Resets), and is then performed exactly once.
 
 An access completes with an ERROR response when it is not a word access, targets
 an unmapped address, writes a read-only register, targets a pipe whose
@@ -475,6 +478,36 @@ Partition registers (word addresses inside the pipe's window)
      - 2:0
      - pin
      - the pipe number
+   * - 0x610 + c
+     - ``ECN_MIN[c]``, c = 0 to 7
+     - RW
+     - 19:0
+     - 0xFFFFF
+     - final revision: depth in cells where marking or early drop of class c starts
+   * - 0x618 + c
+     - ``ECN_MAX[c]``
+     - RW
+     - 19:0
+     - 0xFFFFF
+     - final revision: depth in cells from which every packet of class c is dropped
+   * - 0x620 + c
+     - ``ECN_SLOPE[c]``
+     - RW
+     - 4:0
+     - 0
+     - final revision: slope k in 3:0; bit 4 is ``ECN_MARK[c]``, 1 to mark in the ramp and 0 to drop there
+   * - 0x628
+     - ``LFSR``
+     - RO
+     - 15:0
+     - seed
+     - final revision: the state that the next accepted arrival uses
+
+In the base revision words 0x610 to 0x628 are unmapped, and an access to them ends
+with ERROR. The marking and early-drop rule that uses them is given in the
+specification (section ECN marking and early drop). ``LFSR`` read with a request
+sampled at edge r returns S(n), where n counts the arrivals accepted at edges up to
+r - 2 since the last core reset.
 
 The counter word of a VOQ holds the cell depth in bits 18:0, the packet count in
 37:19 and the byte count in 62:38. Bit 63 reads as zero.
@@ -493,8 +526,8 @@ request with exactly one ``reg_ack`` pulse, with ``reg_error`` and (for a read)
 Register writes and ``COUNTER_HI`` reads are acked between edges r+1 and r+2,
 ``AGE`` reads between r+2 and r+3. A ``COUNTER_LO`` read that issues after edge i is
 acked between edges i+3 and i+4, and one that has not issued by edge r+255 is acked
-with ``reg_error`` between edges r+256 and r+257. An ``ALPHA`` write applies to
-arrivals accepted at edge r or later. A ``STATUS`` underflow at the edge that
+with ``reg_error`` between edges r+256 and r+257. An ``ALPHA`` write, and in the final revision an ``ECN_MIN``, ``ECN_MAX`` or
+``ECN_SLOPE`` write, applies to arrivals accepted at edge r or later. A ``STATUS`` underflow at the edge that
 clears the bit leaves it set. The top sends no new request to a partition
 before its ack. The partition acks a request that arrives while its walk runs with
 ``reg_error``.
@@ -542,7 +575,8 @@ Outcomes where requests meet
 Reset
 -----
 
-Each reset is synchronized in its own domain. A core reset clears the partitions,
+The core reset is synchronized in the core domain, and the fabric reset is released
+synchronously by its source. A core reset clears the partitions,
 the top's core logic and the whole configuration (``BUF_SIZE``,
 ``CONG_THRESH``, ``ALPHA``, ``STATUS``), and reruns the initialisation walk. A
 fabric reset clears only the AHB slave and its half of the handshake, and admission

@@ -212,6 +212,83 @@ entry on it in every one of those cycles, so a read can time out without the
 rotating pattern too. Age reads use the age macros' read ports, which nothing else
 uses.
 
+ECN marking and early drop (final revision)
+-------------------------------------------
+
+The final revision adds ECN marking and probabilistic early drop to the admission
+rule. Each traffic class c has a minimum ``ECN_MIN[c]``, a maximum ``ECN_MAX[c]``
+and a slope ``k = ECN_SLOPE[c]`` with a mark flag ``m = ECN_MARK[c]``, all written
+over the register bus. Each partition has a 16-bit LFSR that supplies one random
+value to every arrival.
+
+For an arrival to VOQ v of class c, let ``q = depth - dep_cells`` (signed), the
+depth that the arrival finds after a same-edge departure, and let ``r`` be the
+arrival's LFSR value. Then:
+
+- ``offset = r >> (16 - k)``, so the offset lies in 0 to 2^k - 1 and k = 0 gives 0;
+- ``ramp = ECN_MIN[c] + offset``.
+
+Rules 1 to 3 of the admission rule come first, unchanged. The rule then goes on:
+
+4. The packet is dropped with reason 3 (early drop) when ``q >= ECN_MAX[c]``, or
+   when ``m`` is 0 and ``q >= ramp``.
+5. Otherwise it is admitted, with the mark bit set when ``m`` is 1 and
+   ``q >= ramp``.
+
+A dropped packet never carries the mark. Between ``ECN_MIN`` and
+``ECN_MIN + 2^k - 1`` the chance of a mark (or of an early drop when ``m`` is 0)
+rises by about 2^-k a cell, and from ``ECN_MIN + 2^k - 1`` up it is 1. The sums
+are exact: ``ramp`` is at most 2^20 - 1 + 2^15 - 1, and with ``dep_cells`` added
+below it still fits 21 bits, so nothing saturates or wraps. When ``ECN_MIN`` is above ``ECN_MAX`` no packet is marked, and
+the early drop starts at ``ECN_MAX``. After reset both thresholds are 0xFFFFF,
+which no depth reaches, so the final revision then decides exactly as the base.
+
+The LFSR has the polynomial x^16 + x^15 + x^13 + x^4 + 1 in Fibonacci form: the
+next state is ``{s[14:0], s[15] ^ s[14] ^ s[12] ^ s[3]}``, with a period of
+65,535 and never zero. It advances once for each accepted arrival, so the n-th
+arrival accepted after a core reset (n = 0, 1, 2 and so on) uses state S(n), where
+S(0) is the pipe's seed. Idle cycles do not move it. The seed of pipe p is the
+state 8,192 x p steps after 0x0001, so no two pipes draw the same values within
+8,191 arrivals of each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pipe
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - seed
+     - 0x0001
+     - 0x0DBE
+     - 0x5378
+     - 0xF3DC
+     - 0xFF33
+     - 0x4B87
+     - 0x5360
+     - 0x487F
+
+A core reset returns the LFSR to the seed. The state is read from the ``LFSR``
+register.
+
+In the pipeline the LFSR value is taken in P1, where the class also selects its
+thresholds and slope. P2 forms ``ramp + dep_cells`` and the early-drop bound
+(``ECN_MAX + dep_cells``, or when ``m`` is 0 the smaller of that and
+``ramp + dep_cells``), both 21 bits, and registers them beside the limit. P3 compares
+the forwarded depth with both bounds in parallel with the limit compare. The
+early-drop result joins the admit select, and the mark result only goes to the
+decision register, so the P3 loop gains one compare in parallel and no stage. The
+decision latency and the occupancy lag are those of the base.
+
+A register write takes effect as an ``ALPHA`` write does, for arrivals accepted at
+the request's edge or later, so a write during traffic divides the arrivals
+cleanly in two. The bench can then predict every decision across the write.
+
 Occupancy and congestion
 ------------------------
 
@@ -314,6 +391,14 @@ and once more for each partition and its skid buffer. The top's core logic there
 samples its reset high from edge 3, one edge before the partitions. Every functional flop has a
 synchronous reset, because the ASAP7 scan flops have no asynchronous one. The reset
 synchronizers are not scanned, and in test mode they pass the pin straight through.
+
+The fabric reset is released synchronously to ``fabric_clk`` by its source, as
+AHB-Lite requires of HRESETn, so it needs no synchronizer and is timed as an input
+with the AHB-Lite budget. The slave's registers take it directly. Its
+``ahb_hreadyout`` register resets high, so the slave shows ready through a fabric
+reset and can take an address phase at the first edge after it. At the RTL freeze
+the pin still went through a two-flop synchronizer and ``ahb_hreadyout`` reset low,
+which breaks the AHB-Lite rule for reset (design review, finding R13).
 
 Each ready output is gated with the partition's reset input itself (``depK_ready``
 with the copy of that reset register beside its skid buffer). A registered
