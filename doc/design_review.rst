@@ -211,3 +211,80 @@ RTL was changed for it after the freeze.
        ``ahb_hreadyout`` resets high. An address phase at the first edge after the
        reset is served.
      - ``+test=fabric_reset``
+
+Review of the final revision
+----------------------------
+
+The final revision's section of the specification was reviewed before its RTL by a
+reviewer who had no part in it and was given only the requirements and that
+section, with the base sections that it builds on. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With one LFSR step an arrival, the next offset is twice the last plus one bit.
+       At k = 8 and q = ``ECN_MIN`` an early drop is followed by another with a
+       chance of about one half, runs of eight occur, and from the seed 0x0001 the
+       first eight arrivals are all dropped.
+     - medium
+     - The LFSR moves 16 steps a cycle (a leap-forward XOR network, off the P3
+       loop), so consecutive values share no bits; the chance of a drop after a
+       drop at k = 8 is then 1/255. The seeds were chosen anew.
+     - ``+test=lfsr``, ``+test=ecn_congestion``
+   * - F2
+     - The two new bounds were registered "beside the limit", which is signed. At
+       reset (thresholds 0xFFFFF) an arrival with a one-cell same-edge departure
+       gives a bound of 2^20, read as -2^20 in 21 signed bits, and every packet is
+       early-dropped.
+     - medium
+     - Both bounds are unsigned 21-bit numbers, and the depth is compared with them
+       unsigned.
+     - ``+test=ecn_threshold``, ``+test=ecn_registers`` (reset values with traffic)
+   * - F3
+     - The register-bus note applied a write to arrivals accepted at edge r or
+       later, while the outcomes table said arrivals reaching the scheduling stage
+       after the ack, with the exact cycle outside the contract.
+     - medium
+     - One rule at the partition (edge r). At the AHB pins edge r is not fixed by
+       the crossing, so a bench at the top takes it from the register bus.
+     - ``+test=ecn_registers`` (write during traffic)
+   * - F4
+     - With a same-edge departure larger than the depth, q is negative, so a
+       threshold of 0 neither marks nor drops that arrival, while an empty VOQ
+       without a departure is dropped.
+     - low
+     - Stated as the rule: such an arrival is never marked or early-dropped.
+     - ``+test=ecn_threshold``
+   * - F5
+     - The ``LFSR`` register was described as the state of the next accepted
+       arrival, which disagreed with the read timing.
+     - low
+     - The register returns the state between edges r and r+1, given exactly.
+     - ``+test=lfsr``
+   * - F6
+     - The ack timing of plain register reads was not given, so a bench could not
+       check when an ``LFSR`` read samples the state.
+     - low
+     - Reads outside the counter and age windows are acked between edges r+1 and
+       r+2 with the value held between edges r and r+1.
+     - ``+test=ecn_registers``
+   * - F7
+     - An LFSR that moves only on arrivals lets two pipes fall into step under
+       uneven load: pipe 1 idle for 8,192 cycles while pipe 0 runs, then both draw
+       the same values every cycle.
+     - low
+     - The LFSR runs every cycle from reset, so the pipes stay at least 7,710
+       steps apart for good.
+     - ``+test=lfsr`` (pipes under identical traffic)
+
+The reviewer found sound: the polynomial (maximal), the offset range and the ramp's
+chance, the sum widths, the case of ``ECN_MIN`` above ``ECN_MAX``, the order of
+the reasons, the reset values, and that the P3 loop gains one compare in parallel
+and no stage, so the decision latency and the occupancy lag stay as in base.

@@ -501,13 +501,13 @@ Partition registers (word addresses inside the pipe's window)
      - RO
      - 15:0
      - seed
-     - final revision: the state that the next accepted arrival uses
+     - final revision: the LFSR state, as given below the table
 
 In the base revision words 0x610 to 0x628 are unmapped, and an access to them ends
 with ERROR. The marking and early-drop rule that uses them is given in the
 specification (section ECN marking and early drop). ``LFSR`` read with a request
-sampled at edge r returns S(n), where n counts the arrivals accepted at edges up to
-r - 2 since the last core reset.
+sampled at edge r returns the state between edges r and r+1, which is S(r+1) with
+edges counted as in that section.
 
 The counter word of a VOQ holds the cell depth in bits 18:0, the packet count in
 37:19 and the byte count in 62:38. Bit 63 reads as zero.
@@ -523,8 +523,9 @@ Register bus between the top and a partition
 are valid with it and stay stable until the response. The partition answers every
 request with exactly one ``reg_ack`` pulse, with ``reg_error`` and (for a read)
 ``reg_rdata`` valid in that cycle, and ``reg_rdata`` zero in every other cycle.
-Register writes and ``COUNTER_HI`` reads are acked between edges r+1 and r+2,
-``AGE`` reads between r+2 and r+3. A ``COUNTER_LO`` read that issues after edge i is
+Register writes, ``COUNTER_HI`` reads and reads of the other registers outside the
+counter and age windows are acked between edges r+1 and r+2, with the value held
+between edges r and r+1. ``AGE`` reads are acked between r+2 and r+3. A ``COUNTER_LO`` read that issues after edge i is
 acked between edges i+3 and i+4, and one that has not issued by edge r+255 is acked
 with ``reg_error`` between edges r+256 and r+257. An ``ALPHA`` write, and in the final revision an ``ECN_MIN``, ``ECN_MAX`` or
 ``ECN_SLOPE`` write, applies to arrivals accepted at edge r or later. A ``STATUS`` underflow at the edge that
@@ -555,7 +556,7 @@ Outcomes where requests meet
    * - four or more VOQs of one bank taking arrivals in rotation, every cycle
      - that bank is never free: departures to it wait, ``dep_ready`` falls once the buffer is full, and a counter read of that bank ends with ERROR after 256 cycles
    * - configuration write during traffic
-     - takes effect for arrivals that reach the scheduling stage after the write's ack, except ``CONG_THRESH``, which reaches the credit tracker's copy one cycle after the register block performs it and moves the levels one cycle later; the exact cycle is not part of the contract
+     - a partition register (``ALPHA``, and in the final revision ``ECN_MIN``, ``ECN_MAX``, ``ECN_SLOPE``) applies to arrivals accepted at the partition at edge r or later, where edge r samples its ``reg_valid``; ``CONG_THRESH`` reaches the credit tracker's copy one cycle after the register block performs it and moves the levels one cycle later; seen from the AHB pins, edge r is not fixed, because the access crosses clock domains
    * - counter word going below zero
      - each field saturates at zero, and ``STATUS`` bit 0 is set
    * - ``COUNTER_HI`` without a ``COUNTER_LO`` before it

@@ -228,6 +228,10 @@ arrival's LFSR value. Then:
 - ``offset = r >> (16 - k)``, so the offset lies in 0 to 2^k - 1 and k = 0 gives 0;
 - ``ramp = ECN_MIN[c] + offset``.
 
+``q`` is negative only when a same-edge departure is larger than the depth, which
+underflows the counter. Such an arrival is never marked or early-dropped, even
+with a threshold of 0.
+
 Rules 1 to 3 of the admission rule come first, unchanged. The rule then goes on:
 
 4. The packet is dropped with reason 3 (early drop) when ``q >= ECN_MAX[c]``, or
@@ -243,13 +247,23 @@ below it still fits 21 bits, so nothing saturates or wraps. When ``ECN_MIN`` is 
 the early drop starts at ``ECN_MAX``. After reset both thresholds are 0xFFFFF,
 which no depth reaches, so the final revision then decides exactly as the base.
 
-The LFSR has the polynomial x^16 + x^15 + x^13 + x^4 + 1 in Fibonacci form: the
-next state is ``{s[14:0], s[15] ^ s[14] ^ s[12] ^ s[3]}``, with a period of
-65,535 and never zero. It advances once for each accepted arrival, so the n-th
-arrival accepted after a core reset (n = 0, 1, 2 and so on) uses state S(n), where
-S(0) is the pipe's seed. Idle cycles do not move it. The seed of pipe p is the
-state 8,192 x p steps after 0x0001, so no two pipes draw the same values within
-8,191 arrivals of each other:
+The LFSR has the polynomial x^16 + x^15 + x^13 + x^4 + 1 in Fibonacci form. One
+step gives ``{s[14:0], s[15] ^ s[14] ^ s[12] ^ s[3]}``, with a period of 65,535 and
+never zero. The LFSR moves 16 steps at every edge, so that consecutive values share
+no bits. Each bit of the next state is an XOR of state bits, and the period stays
+65,535 because 16 and 65,535 have no common factor. With single steps, the offset of
+one cycle would be twice the last one plus a bit, and drops would come in runs.
+
+The LFSR runs in every cycle, whether an arrival comes or not. It holds the pipe's
+seed while the partition samples its reset input low. Let edge 0 be the first edge
+that samples the reset high. The state between edges e and e+1 is then S(e+1),
+where S(0) is the seed and S(n+1) is S(n) moved 16 steps. An arrival accepted at
+the partition at edge a uses S(a+2), the state of its P1 cycle.
+
+The seed of pipe p is the state 7,710 x p single steps after 0xACE1. All eight
+pipes move together, so at any time two pipes stand at least 7,710 steps apart, and
+at least 7,710 cycles apart on the sequence that they draw. No two pipes draw
+related values in one cycle, or the same values within 7,710 cycles of each other.
 
 .. list-table::
    :header-rows: 1
@@ -264,30 +278,33 @@ state 8,192 x p steps after 0x0001, so no two pipes draw the same values within
      - 6
      - 7
    * - seed
-     - 0x0001
-     - 0x0DBE
-     - 0x5378
-     - 0xF3DC
-     - 0xFF33
-     - 0x4B87
-     - 0x5360
-     - 0x487F
+     - 0xACE1
+     - 0xAE34
+     - 0x6262
+     - 0x5FCC
+     - 0xDF50
+     - 0xEEE0
+     - 0x9B96
+     - 0xBC1D
 
-A core reset returns the LFSR to the seed. The state is read from the ``LFSR``
+A core reset returns the LFSR to the seed. The state can be read from the ``LFSR``
 register.
 
 In the pipeline the LFSR value is taken in P1, where the class also selects its
 thresholds and slope. P2 forms ``ramp + dep_cells`` and the early-drop bound
 (``ECN_MAX + dep_cells``, or when ``m`` is 0 the smaller of that and
-``ramp + dep_cells``), both 21 bits, and registers them beside the limit. P3 compares
+``ramp + dep_cells``), both unsigned 21 bits, and registers them beside the
+limit. The depth is compared with them as an unsigned number. P3 compares
 the forwarded depth with both bounds in parallel with the limit compare. The
 early-drop result joins the admit select, and the mark result only goes to the
 decision register, so the P3 loop gains one compare in parallel and no stage. The
 decision latency and the occupancy lag are those of the base.
 
 A register write takes effect as an ``ALPHA`` write does, for arrivals accepted at
-the request's edge or later, so a write during traffic divides the arrivals
-cleanly in two. The bench can then predict every decision across the write.
+the partition at the request's edge r or later. P1 selects and registers the
+class's values, so an arrival never mixes old and new values. Seen from the AHB
+pins, edge r follows the access by a number of core cycles that the clock crossing
+leaves open, so a bench at the top takes r from the register bus.
 
 Occupancy and congestion
 ------------------------
