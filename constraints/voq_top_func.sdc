@@ -8,7 +8,7 @@ set_clock_uncertainty -setup 60 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # TEST CONTROLS
-# Functional mode holds scan shift and test mode off, so the reset synchronizers and clock gates work as in the mission.
+# Functional mode holds scan shift and test mode off, so the reset synchronizer and clock gates work as in the mission.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -61,14 +61,15 @@ set_input_delay {*}$fabric -max 1000 [get_ports {ahb_hsel ahb_haddr[*] ahb_htran
 set_input_delay {*}$fabric -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_output_delay {*}$fabric -max 1000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$fabric -max 1000 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 
-# ASYNCHRONOUS RESETS
+# ASYNCHRONOUS CORE RESET
 set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
-# Each reset pin feeds only its own two-flop synchronizer, so its arrival needs a bound and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# The pin feeds only its own two-flop synchronizer, so its arrival needs a bound and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer's first stage settles the asynchronous pin, so hold at that stage has no meaning.
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports core_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
 # Each crossing is a two-flop synchronizer or data held stable while a synchronized level qualifies it, so only its delay is bounded.

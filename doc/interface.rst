@@ -180,7 +180,7 @@ functional mode, counted from the mean clock arrival at the registers.
      - static
      - south
      -
-     - scan shift enable (also the clock gates' test enable), test mode
+     - scan shift enable, test mode; ``scan_en`` high also opens every clock gate, so the read and write clocks of every register-file macro run in every cycle
    * - ``scan_in*``, ``scan_out*``
      - in, out
      - 6, 6

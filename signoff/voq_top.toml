@@ -69,6 +69,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# The fabric reset is released synchronously, so it has the AHB-Lite budget
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.0]
+
 [[timing.port]]
 name = "scan*"
 modes = ["func", "shift"]
@@ -82,13 +88,6 @@ from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage1"]
 modes = ["func"]
 reason = "asynchronous core reset pin into its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["fabric_rst_n"]
-to = ["u_fabric_reset_sync.stage1"]
-modes = ["func"]
-reason = "asynchronous fabric reset pin into its two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -57,8 +57,10 @@ module voq_top_tb;
   wire  [5:0]        scan_out;     // chains are stitched in layout
   // verilator lint_on UNUSEDSIGNAL
 
-  // A single slave, so the bus ready is its own
-  assign ahb_hready = ahb_hreadyout;
+  // A single slave, so the bus ready is its own. Through a fabric reset the bench can hold it high instead, as
+  // the interconnect does, so that an address phase in reset meets HREADY high whatever the slave drives.
+  bit   ahb_hready_force;
+  assign ahb_hready = ahb_hreadyout | ahb_hready_force;
 
   // DESIGN UNDER TEST
   voq_top dut (
@@ -230,6 +232,15 @@ module voq_top_tb;
   int          ahb_accesses;
   bit          ahb_transfer_immediate;
   bit          ahb_next_immediate;       // next access drives its address phase at once
+
+  // FABRIC RESET WATCH
+  bit          reset_watch;              // slave checked at every edge of a fabric reset
+  int          reset_low_edges;          // fabric_clk edges that sampled fabric_rst_n low
+  int          reset_edges_checked;
+  bit          reset_sampled_low;        // at the last fabric_clk edge
+  bit          first_edge_address;       // address phase at the first edge that sampled the reset high
+  bit [17:0]   first_edge_haddr;
+  bit          first_edge_hwrite;
 
   // HELPERS
   function automatic bit [1:0] bank_of(bit [8:0] voq);
@@ -525,6 +536,26 @@ module voq_top_tb;
                $realtime, fabric_rst_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hsize, ahb_hwdata,
                ahb_hreadyout, ahb_hresp, ahb_hrdata);
 
+  // The slave shows HREADYOUT high and OKAY after every edge that samples the reset low, so this checks the values
+  // that each following edge samples, the first edge after the reset included.
+  always @(posedge fabric_clk) begin
+    bit low;
+    low = fabric_rst_n !== 1'b1;
+    if (reset_watch && reset_sampled_low) begin
+      reset_edges_checked++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        mismatch($sformatf("fabric reset: ahb_hreadyout %b, ahb_hresp %b at the edge after one that sampled it low",
+                           ahb_hreadyout, ahb_hresp));
+    end
+    if (reset_sampled_low && !low) begin
+      first_edge_address = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1;
+      first_edge_haddr = ahb_haddr;
+      first_edge_hwrite = ahb_hwrite;
+    end
+    if (low) reset_low_edges++;
+    reset_sampled_low = low;
+  end
+
   // AHB MASTER
   task automatic bus_idle();
     ahb_hsel = 1'b0;
@@ -534,16 +565,23 @@ module voq_top_tb;
     ahb_hsize = 3'd2;
   endtask
 
+  // A reset pulse can fall between two of the master's looks at the pin, so the edges that sampled it count too
+  function automatic bit fabric_reset_since(int mark);
+    return fabric_rst_n !== 1'b1 || reset_low_edges != mark;
+  endfunction
+
   task automatic ahb_transfer(input bit write, input bit [17:0] addr, input bit [2:0] size, input bit [31:0] wdata,
                               output int result, output bit [31:0] rdata, output realtime start, output realtime done);
     int  waited;
     bit  error_first;
     bit  address_taken;
+    int  reset_mark;
     result = RESULT_TIMEOUT;
     rdata = '0;
     if (!ahb_transfer_immediate) @(negedge fabric_clk);
     ahb_transfer_immediate = 1'b0;
     start = $realtime;
+    reset_mark = reset_low_edges;
 
     // address phase, held until HREADY
     watch_addr = addr;
@@ -562,7 +600,7 @@ module voq_top_tb;
       ahb_hwrite = write;
       ahb_hsize = size;
       forever begin
-        if (fabric_rst_n !== 1'b1) begin
+        if (fabric_reset_since(reset_mark)) begin
           result = RESULT_ABORTED;
           break;
         end
@@ -585,7 +623,7 @@ module voq_top_tb;
       waited = 0;
       error_first = 1'b0;
       forever begin
-        if (fabric_rst_n !== 1'b1) begin
+        if (fabric_reset_since(reset_mark)) begin
           result = RESULT_ABORTED;
           break;
         end
@@ -965,25 +1003,41 @@ module voq_top_tb;
     core_reset_rise.push_back($realtime);
   endtask
 
-  // HREADYOUT must be low from the third edge that samples the pin low to the third that samples it high
-  task automatic fabric_reset_pulse(int low_cycles);
-    @(negedge fabric_clk);
+  // Asserted assert_delay after an edge and released release_delay after the last edge that samples it low. With
+  // present set, a write of wdata to addr is on the bus at every one of those edges, with HREADY held high.
+  task automatic fabric_reset_pulse(int low_edges, real assert_delay, real release_delay, bit present = 1'b0,
+                                    bit [17:0] addr = '0, bit [31:0] wdata = '0);
+    int first;
+    if (present) wait (ahb_served == ahb_issued);
+    @(posedge fabric_clk);
+    #(assert_delay);
+    first = reset_low_edges;
     fabric_rst_n = 1'b0;
     bus_idle();
-    for (int edge_count = 1; edge_count <= low_cycles; edge_count++) begin
-      @(negedge fabric_clk);
-      if (edge_count >= 3 && ahb_hreadyout !== 1'b0)
-        mismatch($sformatf("ahb_hreadyout high after edge %0d of the fabric reset", edge_count));
+    if (present) begin
+      ahb_hready_force = 1'b1;
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = addr;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      ahb_hwdata = wdata;
     end
+    repeat (low_edges) @(posedge fabric_clk);
+    #(release_delay);
     fabric_rst_n = 1'b1;
-    fork
-      for (int edge_count = 1; edge_count <= 2; edge_count++) begin
-        @(negedge fabric_clk);
-        if (ahb_hreadyout !== 1'b0)
-          mismatch($sformatf("ahb_hreadyout high after edge %0d that samples the fabric reset released", edge_count));
-      end
-    join_none
+    ahb_hready_force = 1'b0;
+    bus_idle();
+    expect_value("fabric_clk edges that sampled the fabric reset low", reset_low_edges - first, low_edges);
   endtask
+
+  // The access that the test started right after the release had its address phase at the first edge
+  function automatic void expect_first_edge(string what, bit write, bit [17:0] addr);
+    if (!first_edge_address || first_edge_hwrite != write || first_edge_haddr != addr)
+      mismatch($sformatf("%s: 0x%05h (write %b) not taken at the first edge after the fabric reset, which saw %s",
+                         what, addr, write, first_edge_address ? $sformatf("0x%05h (write %b)", first_edge_haddr,
+                         first_edge_hwrite) : "no address phase with HREADY high"));
+  endfunction
 
   task automatic bring_up();
     phase = "bring-up";
@@ -1596,12 +1650,20 @@ module voq_top_tb;
                          addr, data, old_value, new_value));
   endtask
 
+  function automatic longint decisions_seen();
+    return reason_count[0] + reason_count[1] + reason_count[2] + reason_count[3];
+  endfunction
+
   task automatic test_fabric_reset();
     bit [31:0] data;
     bit [31:0] old_value;
     bit [31:0] value_a;
     bit [31:0] value_b;
     int result;
+    longint decisions;
+    real assert_delays [6] = '{0.1, 0.45, 0.8, 1.2, 1.55, 1.9};
+    real release_delays [4] = '{0.1, 0.35, 0.6, 0.9};
+    reset_watch = 1'b1;
     bring_up();
     phase = "fabric reset setup";
     for (int k = 0; k < 8; k++) begin
@@ -1613,9 +1675,21 @@ module voq_top_tb;
     grant_rate = 50;
     grant_max = 511;
 
+    // Long fabric reset with the bus idle, while admission goes on
+    phase = "fabric reset in mid-traffic";
+    cycles(40);
+    decisions = decisions_seen();
+    fabric_reset_pulse(16, 0.7, 0.5);
+    if (decisions_seen() <= decisions) mismatch("no decision during a fabric reset in mid-traffic");
+    reg_read(18'h00000, data, EXPECT_OKAY);
+    expect_value("ID after a fabric reset in mid-traffic", data, 32'h564F_5100);
+
     phase = "R4 fabric reset mid-access";
     for (int iteration = 0; iteration < 16; iteration++) begin
       int kind = iteration % 4;
+      int low_edges = 1 + (iteration + iteration / 4) % 4;
+      real assert_delay = assert_delays[iteration % 6];
+      real release_delay = release_delays[(iteration / 2) % 4];
       value_b = 32'h0000_8100 + iteration;
       reg_write(18'h00044, value_b, EXPECT_OKAY);
       old_value = model.cong_thresh[1];
@@ -1630,17 +1704,76 @@ module voq_top_tb;
         end
         begin
           repeat (iteration / 2) @(negedge fabric_clk);
-          fabric_reset_pulse(3);
-          // the next access in the first cycle after the reset
+          fabric_reset_pulse(low_edges, assert_delay, release_delay);
+          // odd iterations put the next access in the first cycle after the reset, even ones a cycle later
+          if (!iteration[0]) @(negedge fabric_clk);
           ahb_next_immediate = iteration[0];
           access(1'b0, 18'h00044, 32'd0, EXPECT_OKAY, result, data);
           expect_value($sformatf("read after a fabric reset, iteration %0d", iteration), data, value_b);
+          if (iteration[0]) expect_first_edge($sformatf("iteration %0d", iteration), 1'b0, 18'h00044);
         end
       join
       if (kind == 0 || kind == 2) ahb_sync_config(18'h00040, old_value, value_a);
       reg_write(18'h00048, value_a, EXPECT_OKAY);
       reg_read(18'h00048, data, EXPECT_OKAY);
       expect_value("write and read after a fabric reset", data, value_a);
+    end
+
+    // A write on the bus at every edge of the reset, and an access in the first cycle after it
+    phase = "fabric reset with a write presented";
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      bit write = !iteration[0];
+      int pipe = iteration;
+      bit [17:0] ignored = iteration[1] ? pipe_addr(pipe, 12'h600 + pipe) : 18'h00050;
+      bit [31:0] ignored_value = iteration[1] ? 32'd9 : 32'h0000_8300 + iteration;
+      bit [31:0] ignored_old;
+      bit [17:0] target;
+      bit [31:0] expected;
+      sample_t   sample;
+      int low_edges = 1 + iteration % 4;
+      real assert_delay = assert_delays[(iteration + 3) % 6];
+      real release_delay = release_delays[iteration % 4];
+      reg_read(ignored, ignored_old, EXPECT_OKAY);
+      reg_write(18'h00054, 32'h0000_8400 + iteration, EXPECT_OKAY);
+      if (write) begin
+        target = iteration[2] ? 18'h00058 : 18'h00054;
+        expected = 32'h0000_8500 + iteration;
+      end else begin
+        case (iteration / 2)
+          0: target = 18'h00000;
+          1: target = pipe_addr(pipe, 12'h609);
+          default: target = 18'h00054;
+        endcase
+        sample = read_model(target);
+        expected = sample.value[31:0];
+      end
+      // leaves read data that none of the targets holds
+      reg_read(18'h00004, data, EXPECT_OKAY);
+      expect_value("BUF_SIZE before the fabric reset", data, 32'h0020_0000);
+
+      // HWDATA still holds the presented value at the first edge, so a write that took its data a cycle early
+      // would write that value
+      fabric_reset_pulse(low_edges, assert_delay, release_delay, 1'b1, ignored, ignored_value);
+      access(write, target, write ? expected : 32'd0, EXPECT_OKAY, result, data);
+      expect_first_edge($sformatf("iteration %0d", iteration), write, target);
+      if (!write)
+        expect_value($sformatf("read of 0x%05h in the first cycle after a fabric reset", target), data, expected);
+      repeat (3) begin
+        @(negedge fabric_clk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          mismatch($sformatf("idle bus after the first access: ahb_hreadyout %b, ahb_hresp %b", ahb_hreadyout,
+                             ahb_hresp));
+      end
+
+      if (write) begin
+        reg_read(target, data, EXPECT_OKAY);
+        expect_value($sformatf("0x%05h written in the first cycle after a fabric reset", target), data, expected);
+      end
+      reg_read(ignored, data, EXPECT_OKAY);
+      expect_value($sformatf("0x%05h after a write presented in reset", ignored), data, ignored_old);
+      reg_write(18'h00048, 32'h0000_8600 + iteration, EXPECT_OKAY);
+      reg_read(18'h00048, data, EXPECT_OKAY);
+      expect_value("write and read after the first access", data, 32'h0000_8600 + iteration);
     end
 
     // Fabric reset while a counter read waits a long time for its bank
@@ -1656,9 +1789,10 @@ module voq_top_tb;
       access(1'b0, pipe_addr(0, 2 * bank_voq(0, 21)), 32'd0, EXPECT_MODEL, result, data);
       begin
         cycles(50);
-        fabric_reset_pulse(3);
+        fabric_reset_pulse(3, 1.4, 0.2);
         ahb_next_immediate = 1'b1;
         reg_write(18'h00058, 32'h0000_8AB0, EXPECT_OKAY);
+        expect_first_edge("write behind a waiting counter read", 1'b1, 18'h00058);
       end
     join
     reg_read(18'h00058, data, EXPECT_OKAY);
@@ -1668,6 +1802,7 @@ module voq_top_tb;
     expect_value("ID after the fabric reset", data, 32'h564F_5100);
     rotate_count[0] = 0;
     cycles(40);
+    expect_value("fabric_clk edges checked after an edge in reset", reset_edges_checked, reset_low_edges);
   endtask
 
   // R5 SAME QUEUE AT ONE EDGE OF THE TOP PINS
@@ -2382,6 +2517,12 @@ module voq_top_tb;
     watch_active = 1'b0;
     ahb_transfer_immediate = 1'b0;
     ahb_next_immediate = 1'b0;
+    reset_watch = 1'b0;
+    reset_low_edges = 0;
+    reset_edges_checked = 0;
+    reset_sampled_low = 1'b0;
+    first_edge_address = 1'b0;
+    ahb_hready_force = 1'b0;
     ahb_errors_seen = 0;
     ahb_accesses = 0;
     garbage = 1'b0;

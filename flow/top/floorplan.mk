@@ -34,4 +34,4 @@ export POST_PDN_TCL         = $(COMMON_DIR)/check_supplies.tcl
 
 # SCAN
 # The reset synchronizers stay plain flops, since test mode passes the reset pins around them.
-export SCAN_EXCLUDE = u_core_reset_sync.* u_fabric_reset_sync.*
+export SCAN_EXCLUDE = u_core_reset_sync.*

@@ -74,15 +74,14 @@ module voq_ahb_slave (
   wire refused = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0) | unmapped | core_reset_seen;
 
   // TRANSFER
-  // HREADYOUT resets low, unlike most AHB slaves. The reset reaches this logic
-  // two cycles after the pin, and a transfer started as the pin rises must
-  // wait for the slave instead of completing unseen.
+  // HREADYOUT is high through reset, as AHB-Lite requires. An address phase at
+  // the first edge after reset is taken and waits in HOLD for the hold-off.
   reg [2:0] state;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      ahb_hreadyout <= 1'b0;
+      ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= 32'd0;
       request <= 1'b0;

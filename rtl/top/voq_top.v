@@ -94,8 +94,9 @@ module voq_top (
   // and once more beside each partition, which then leaves reset at edge 4.
   // Each skid buffer has its own copy of its partition's reset register, so
   // both fall and rise at the same edges and the ready gate stays local.
+  // The fabric reset has no synchronizer because its AHB-Lite source releases
+  // it synchronously to fabric_clk.
   wire       core_rst_sync_n;
-  wire       fabric_rst_sync_n;
   reg        core_rst_top_n;
   reg  [7:0] pipe_rst_n;
   reg  [7:0] skid_rst_n;
@@ -105,13 +106,6 @@ module voq_top (
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_sync_n)
-  );
-
-  voq_reset_sync u_fabric_reset_sync (
-    .clk       (fabric_clk),
-    .rst_in_n  (fabric_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (fabric_rst_sync_n)
   );
 
   always @(posedge core_clk) begin
@@ -224,7 +218,7 @@ module voq_top (
 
   voq_ahb_slave u_ahb_slave (
     .clk             (fabric_clk),
-    .rst_n           (fabric_rst_sync_n),
+    .rst_n           (fabric_rst_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
