@@ -27,3 +27,7 @@ simulate = (cd $(1) && poppy sim -nospecify --threads 4 --seed 1 --top $(2) $(ad
 # TIMING SESSIONS
 # $(call timing_session,SCRIPT), with the script's inputs in the environment
 timing_session = /usr/local/bin/laypnr -threads 4 -exit $(1)
+
+# REPAIR SETTINGS
+# Options of the router's own, which the top's placement hook reads once.
+export REPAIR_SETTINGS = $(abspath tools/repair_settings.tcl)
