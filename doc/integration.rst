@@ -38,15 +38,15 @@ Clocks and resets
   trunk runs north and south in the spine. ``fabric_clk`` (2.0 ns) enters the south
   edge. The two are asynchronous, and the block contains every crossing between
   them.
-- ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and
-  synchronized inside the block. A core reset takes effect at the partitions four
-  core cycles after the pin is sampled low, and the ready outputs fall in that
-  cycle. The readies rise 134 core cycles after the reset is released (135 for
-  ``depK_ready``), once the initialisation walk has cleared the counters.
-- ``fabric_rst_n`` must stay low for at least three ``fabric_clk`` edges.
-  ``ahb_hreadyout`` is held low through a fabric reset and two edges after it, so a
-  transfer that the master starts as the reset ends waits instead of being lost.
-  This differs from the usual AHB-Lite convention of HREADYOUT high in reset.
+- ``core_rst_n`` is asynchronous, active low, and synchronized inside the block. A
+  core reset takes effect at the partitions four core cycles after the pin is
+  sampled low, and the ready outputs fall in that cycle. The readies rise 134 core
+  cycles after the reset is released (135 for ``depK_ready``), once the
+  initialisation walk has cleared the counters.
+- ``fabric_rst_n`` is the AHB-Lite HRESETn: asserted at any time and released
+  synchronously to ``fabric_clk``, within the 1.0 ns input budget, with
+  ``fabric_clk`` running. ``ahb_hreadyout`` is high from the first edge that
+  samples it low, and an access in the first cycle after it is served.
 
 Port budgets
 ------------
@@ -62,7 +62,7 @@ Test
 ----
 
 ``scan_en`` selects shift, and also enables every clock gate. ``test_mode`` makes
-the reset synchronizers pass the reset pins straight through. There are six
+the core reset synchronizer pass the reset pin straight through. There are six
 chains, all shifting at 10 ns: chains 0 to 3 run through the eight partitions in
 the order 7, 5, 3, 1, 0, 2, 4, 6 (8,208 to 8,216 flops each), chain 4 holds the
 top's core-clock registers (3,622) and chain 5 its fabric-clock registers (93).

@@ -599,8 +599,8 @@ ports on the south edge. The top routes signals on M1 to M7, with every partitio
 net and every long top net on M4 to M7. The spine was widened from 24.84 um to
 35.64 um when detailed routing could not separate the 420 north-south wires that
 global routing had packed into its west third (run t08). M8 and M9 carry its power grid, which
-reaches the partitions' M6 pins through via stacks where the straps cross them, with
-M9 straps every 15 um.
+reaches the partitions' M6 pins through via stacks where the M7 straps cross them
+(see Top power grid).
 
 The partitions' four chains climb through pipes 7, 5, 3 and 1 and come back through
 0, 2, 4 and 6, so no hop spans more than two partitions and both chain ends lie near
@@ -609,3 +609,50 @@ one for its fabric registers.
 
 The static IR-drop limit of 3% per rail is shared: 2.2% for the top and 0.8% inside
 the partition, whose check is fed at the top's via-stack positions.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The grid is sized from the current that it carries. Sign-off's power run on the
+base gives 353.5 mW at 0.7 V (run s04): 42.0 mW a partition and 17.7 mW in the
+top's own cells, so about 505 mA a rail. We size for 70 mA a partition, which
+covers the final revision's extra cells with margin, and 590 mA a rail. Each rail
+has a bump every 40 um in both directions, 95 for VDD and 76 for VSS, so a VSS bump
+carries about 7.8 mA. The top may drop 2.2% of 0.7 V, 15.4 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - grid
+     - budget
+     - estimate
+   * - M9 and M8 mesh, bump to the M7 crossings
+     - 1.8 um straps every 6 um a rail on both layers
+     - 6 mV
+     - 1.5 mV
+   * - M7 and via stacks down to the partitions' M6 pins
+     - 0.544 um straps every 5.4 um a rail over the partitions, 10.8 um elsewhere
+     - 3 mV
+     - 0.4 mV
+   * - margin
+     -
+     - 6.4 mV
+     -
+
+- M8 and M9 carry no signals. The deck allows straps up to 2 um wide and asks 1 um
+  between wide straps, so 1.8 um straps every 6 um a rail are the densest grid it
+  allows. Each layer then gives a rail 30% of its area, about 1.3 ohm a square at
+  sign-off's 0.4 ohm a square, and a 16 um pad covers two or three straps of its
+  rail. A bump's current spreading through such a sheet drops about
+  ``I R / (2 pi) ln(pitch / pad)``, 1.5 mV at 7.8 mA. The first grid had 1.6 um
+  straps every 20 um (M8) and 15 um (M9), about 4 ohm a square, and a pad over one
+  strap.
+- 0.544 um is the widest M7 strap in the deck's width table. Over the partitions
+  the straps stand every 5.4 um a rail, twice as dense as the core grid, because top
+  wiring on M7 over the partitions used only 8% of the tracks (run t11). Each
+  partition then has 28 straps a rail, and 392 via stacks a rail on its 14 M6
+  straps. A stack carries 0.18 mA through six V6 cuts of 8.2 ohm, 0.25 mV. The spine
+  and the margins keep the 10.8 um pitch, because the spine's M7 is crowded.
+- The partition's own drop check is fed at those 392 via stacks, and the top's check
+  ends there.

@@ -40,3 +40,6 @@ foreach net [$block getNets] {
 }
 set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets [dict keys $nets]]
 utl::info FLW 170 "[dict size $nets] nets routed on $::env(LONG_NET_LAYERS), $spread of them between the top's own cells"
+
+# REPAIR SETTINGS
+source $::env(REPAIR_SETTINGS)
