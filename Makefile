@@ -5,13 +5,46 @@ export TMPDIR = /tmp
 STAGE = scripts/run_stage.sh
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
+# REVISIONS
+# The base revision builds from the committed RTL. The final revision is the base with the patches in eco/final
+# applied to a copy under build/final/source (make final-source), and every target runs for it as final-TARGET,
+# with its layouts, checks and hand-off in folders of their own and its own sign-off configurations.
+REVISION ?= base
+ifeq ($(REVISION),base)
+SOURCE          =
+FLOW            = build/flow
+OWN             = build/own_checks
+SIGNOFF_SUFFIX  =
+else
+SOURCE          = build/$(REVISION)/source/
+FLOW            = build/flow/$(REVISION)
+OWN             = build/own_checks/$(REVISION)
+SIGNOFF_SUFFIX  = _$(REVISION)
+endif
+PARTITION_SIGNOFF = signoff/voq_partition$(SIGNOFF_SUFFIX).toml
+TOP_SIGNOFF       = signoff/voq_top$(SIGNOFF_SUFFIX).toml
+
+# The copy is made again whenever the content of the base's sources or of a patch changes.
+FINAL_PATCHES = $(sort $(wildcard eco/final/*.patch))
+FINAL_INPUTS  = $(sort $(wildcard rtl/*/*.v model/*.sv tb/*.sv tb/models/*.v)) $(FINAL_PATCHES)
+
+.PHONY: final-source
+
+final-source:
+	$(STAGE) build/final/source.stamp build/final/source/rtl/partition/voq_partition.v $(FINAL_INPUTS) -- \
+	  'rm -rf build/final/source && mkdir -p build/final/source && cp -r rtl model tb build/final/source/ && \
+	   for patch in $(FINAL_PATCHES); do patch -s -p1 -d build/final/source < $$patch || exit 1; done'
+
+final-%: final-source
+	$(MAKE) --no-print-directory REVISION=final $*
+
 .PHONY: synth-partition place-partition equivalence-partition early-partition signoff-early-partition views-partition
 .PHONY: check-floorplan check-floorplan-fails
 .PHONY: synth-top early-top signoff-early-top place-top check-top-floorplan check-top-floorplan-fails images ci
 
 # PARTITION
-PARTITION         = build/flow/voq_partition
-PARTITION_RTL     = $(sort $(wildcard rtl/partition/*.v)) rtl/common/voq_clock_gate.v rtl/common/voq_sram_128x64.v
+PARTITION         = $(FLOW)/voq_partition
+PARTITION_RTL     = $(sort $(wildcard $(SOURCE)rtl/partition/*.v)) $(SOURCE)rtl/common/voq_clock_gate.v $(SOURCE)rtl/common/voq_sram_128x64.v
 PARTITION_CONFIG  = flow/partition/config.mk
 PARTITION_RESULTS = $(PARTITION)/results/asap7/voq_partition/base
 PARTITION_REPORTS = $(PARTITION)/reports/asap7/voq_partition/base
@@ -31,8 +64,8 @@ PARTITION_RESIZE_HOOKS    = flow/partition/place.mk
 PARTITION_DETAIL_HOOKS    = flow/partition/place.mk flow/common/check_placement.tcl flow/common/check_macros.tcl
 
 # TOP
-TOP         = build/flow/voq_top
-TOP_RTL     = $(sort $(wildcard rtl/common/*.v rtl/top/*.v))
+TOP         = $(FLOW)/voq_top
+TOP_RTL     = $(sort $(wildcard $(SOURCE)rtl/common/*.v $(SOURCE)rtl/top/*.v))
 TOP_CONFIG  = flow/top/config.mk
 TOP_RESULTS = $(TOP)/results/asap7/voq_top/base
 TOP_REPORTS = $(TOP)/reports/asap7/voq_top/base
@@ -48,7 +81,7 @@ TOP_MACRO_HOOKS     = flow/top/floorplan.mk flow/top/macros.tcl flow/top/floorpl
 TOP_TAP_HOOKS       = flow/top/floorplan.mk flow/common/tapcell.tcl
 TOP_PDN_HOOKS       = flow/top/floorplan.mk flow/top/pdn.tcl flow/common/check_supplies.tcl
 TOP_SCAN_HOOKS      = flow/top/place.mk flow/top/scan_stitch.tcl
-TOP_PLACE_HOOKS     = flow/top/place.mk flow/top/long_nets.tcl flow/common/check_constraints.tcl
+TOP_PLACE_HOOKS     = flow/top/place.mk flow/top/long_nets.tcl flow/common/check_constraints.tcl tools/repair_settings.tcl
 TOP_RESIZE_HOOKS    = flow/top/place.mk flow/top/release.tcl flow/top/repair.tcl flow/top/port_buffers.tcl
 TOP_DETAIL_HOOKS    = flow/top/place.mk flow/common/check_placement.tcl flow/common/check_macros.tcl
 
@@ -125,7 +158,7 @@ early-partition: place-partition
 	ls -l $(PARTITION)/voq_partition.placed.def
 
 signoff-early-partition: early-partition
-	signoff run signoff/voq_partition.toml --early $(PARTITION)/voq_partition.placed.def
+	signoff run $(PARTITION_SIGNOFF) --early $(PARTITION)/voq_partition.placed.def
 
 # FLOORPLAN CHECK
 # The target is the final revision's 52%; a band of 5 um of rows stands along every macro pin edge.
@@ -174,7 +207,7 @@ early-top: place-top
 	ls -l $(TOP_RESULTS)/3_place.def
 
 signoff-early-top: early-top
-	signoff run signoff/voq_top.toml --early $(TOP_RESULTS)/3_place.def
+	signoff run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/3_place.def
 
 $(TOP_SDC): constraints/voq_top_func.sdc constraints/voq_top_flow.sdc
 	mkdir -p $(@D)
@@ -210,20 +243,25 @@ check-top-floorplan-fails:
 # PICTURES
 # The placed partition, and the north end of the placed top with the credit tracker, both without the supply
 # grid, which would hide the cells.
+IMAGES = build/images$(if $(SOURCE),/$(REVISION))
+
 images: place-partition place-top
-	mkdir -p build/images
-	DEF=$(PARTITION_RESULTS)/3_place.def LEFS="$(TECH_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef" IMAGE=build/images/voq_partition_placed.png \
-	  WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > build/images/voq_partition_placed.log 2>&1
-	DEF=$(TOP_RESULTS)/3_place.def LEFS="$(TECH_LEFS) $(PARTITION_VIEWS)/voq_partition.lef" IMAGE=build/images/voq_top_placed.png \
-	  WIDTH=780 AREA="0 600 193.32 766.26" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > build/images/voq_top_placed.log 2>&1
-	ls -l build/images/*.png
+	mkdir -p $(IMAGES)
+	DEF=$(PARTITION_RESULTS)/3_place.def LEFS="$(TECH_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef" IMAGE=$(IMAGES)/voq_partition_placed.png \
+	  WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(IMAGES)/voq_partition_placed.log 2>&1
+	DEF=$(TOP_RESULTS)/3_place.def LEFS="$(TECH_LEFS) $(PARTITION_VIEWS)/voq_partition.lef" IMAGE=$(IMAGES)/voq_top_placed.png \
+	  WIDTH=780 AREA="0 600 193.32 766.26" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(IMAGES)/voq_top_placed.log 2>&1
+	ls -l $(IMAGES)/*.png
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks at both levels, both levels through placement, the partition's equivalence,
-# sign-off's early run on both placed DEFs, and the floorplan checks of both levels.
+# sign-off's early run on both placed DEFs, and the floorplan checks of both levels. The final revision adds its
+# function checks at both levels and its partition through placement, equivalence and the floorplan check.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = function-partition function-top synth-partition place-partition equivalence-partition early-partition check-floorplan check-floorplan-fails \
-	views-partition synth-top place-top early-top check-top-floorplan check-top-floorplan-fails
+	views-partition synth-top place-top early-top check-top-floorplan check-top-floorplan-fails \
+	final-source function-partition-final function-top-final final-place-partition final-equivalence-partition early-partition-final final-check-floorplan \
+	compare-def-fails
 
 ci:
 	CI_STEPS="$(CI_STEPS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) PARTITION_EARLY_DEF=$(PARTITION)/voq_partition.placed.def TOP_EARLY_DEF=$(TOP_RESULTS)/3_place.def \
@@ -363,7 +401,7 @@ gds-top: route-top gds-partition
 # TOP ECO
 # One round of timing repair on the routed top with its extracted parasitics, in a folder of its own. The
 # repaired database there is the input of the final stages, which give the extracted timing, the DEF and the GDS.
-TOP_ECO         = build/flow/voq_top_eco
+TOP_ECO         = $(FLOW)/voq_top_eco
 TOP_ECO_RESULTS = $(TOP_ECO)/results/asap7/voq_top/base
 TOP_ECO_REPORTS = $(TOP_ECO)/reports/asap7/voq_top/base
 top_eco_steps   = $(call layout,$(TOP_ROUTE_CONFIG),$(TOP_ECO),$(1))
@@ -397,7 +435,7 @@ gds-eco-top: eco-top gds-partition
 power-sources: gds-eco-top
 	LEFS="$(TECH_LEFS) $(PARTITION_ROUTED_VIEWS)/voq_partition.lef" TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def \
 	  PARTITION_MASTER=voq_partition BUMP_PITCH=40 BUMP_PAD=16 BUMP_FIRST=20 \
-	  TOP_CONFIG=signoff/voq_top.toml PARTITION_CONFIG=signoff/voq_partition.toml \
+	  TOP_CONFIG=$(TOP_SIGNOFF) PARTITION_CONFIG=$(PARTITION_SIGNOFF) \
 	  openroad -no_splash -exit scripts/power_sources.tcl
 
 .PHONY: power-sources
@@ -405,7 +443,6 @@ power-sources: gds-eco-top
 # OWN CHECKS
 # Scan shift, reset from X, SLVT share and flat timing. They read the placed netlists and DEFs unless the CHECK_*
 # variables name later ones; flat timing estimates parasitics from the databases unless both SPEF files are given.
-OWN                     = build/own_checks
 CHECK_PARTITION_NETLIST ?= $(PARTITION)/voq_partition.placed.v
 CHECK_TOP_NETLIST       ?= $(TOP)/voq_top.placed.v
 CHECK_PARTITION_DEF     ?= $(PARTITION)/voq_partition.placed.def
@@ -418,14 +455,15 @@ SLVT_LIMIT              = 32
 
 KIT_LIBERTY         = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_liberty         = $(foreach vt,$(2),$(foreach group,AO OA INVBUF SIMPLE SEQ,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
-CELL_MODELS         = $(OWN)/cells/asap7_L.v $(OWN)/cells/asap7_SL.v
+CELL_MODELS         = $(CELL_FOLDER)/asap7_L.v $(CELL_FOLDER)/asap7_SL.v
 REGISTER_FILE_MODEL = tb/models/fakeregfile_128x64.v
+CELL_FOLDER         = build/own_checks/cells
 
 .PHONY: own-checks scan-shift scan-shift-partition scan-shift-top scan-shift-fails reset-x reset-x-partition reset-x-top reset-x-fails
 .PHONY: vt-share vt-share-partition vt-share-top vt-share-fails flat-timing flat-timing-fails floorplan-targets top-ir top-ir-fails
 
 # The kit has Verilog models for RVT alone, so the LVT and SLVT models come from the typical Liberty.
-$(OWN)/cells/asap7_%.v: checks/cell_models.py
+$(CELL_FOLDER)/asap7_%.v: checks/cell_models.py
 	mkdir -p $(@D)
 	python3 checks/cell_models.py $@ $(call kit_liberty,TT,$*VT)
 
@@ -499,15 +537,15 @@ floorplan-targets: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF)
 # the first bump of each rail and must fail on the drop.
 CHECK_TOP_IR_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
 TOP_IR = LEFS="$(TECH_LEFS) $(PARTITION_ROUTED_VIEWS)/voq_partition.lef" TOP_DEF=$(CHECK_TOP_IR_DEF) \
-	PARTITION_MASTER=voq_partition PARTITION_REPORT=build/signoff/voq_partition-base/report.json \
-	INSTANCE_POWER=build/signoff/voq_top-base/power/instances.tsv \
+	PARTITION_MASTER=voq_partition PARTITION_REPORT=build/signoff/voq_partition-$(REVISION)/report.json \
+	INSTANCE_POWER=build/signoff/voq_top-$(REVISION)/power/instances.tsv \
 	RC_FILES="$(FLOW_HOME)/platforms/asap7/setRC.tcl flow/top/grid_rc.tcl" SUPPLY=0.7 \
 	LIMIT=$(shell sed -n 's/^ir_drop_pct *= *//p' signoff/voq_top.limits.toml) THREADS=4 \
 	openroad -no_splash -exit checks/top_ir.tcl
 
 top-ir:
 	mkdir -p $(OWN)/top_ir
-	SOURCES=signoff/voq_top.toml OUTPUT=$(OWN)/top_ir $(TOP_IR) > $(OWN)/top_ir/run.log 2>&1; status=$$?; \
+	SOURCES=$(TOP_SIGNOFF) OUTPUT=$(OWN)/top_ir $(TOP_IR) > $(OWN)/top_ir/run.log 2>&1; status=$$?; \
 	  grep -h '^VDD \|^VSS \|^power\|top IR drop\|^Error\|ERROR' $(OWN)/top_ir/run.log; exit $$status
 
 top-ir-fails:
@@ -571,9 +609,28 @@ flat-timing-fails: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_TOP_SP
 	grep -h 'setup WNS' $(OWN)/timing/fails.log
 	grep -q '^FAIL flat timing at slow in func' $(OWN)/timing/fails.log
 
+# OUTLINE, PINS AND MACROS AGAINST THE BASE
+# The final revision's routed layouts against the base's, at both levels. The case moves the die edge, a pin and
+# a macro's orientation, and must fail on each.
+BASE_PARTITION_DEF = build/flow/voq_partition/results/asap7/voq_partition/base/6_final.def
+BASE_TOP_DEF       = build/flow/voq_top_eco/results/asap7/voq_top/base/6_final.def
+
+.PHONY: compare-def compare-def-fails
+
+compare-def: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF)
+	python3 scripts/compare_def.py $(BASE_PARTITION_DEF) $(CHECK_PARTITION_DEF) fakeregfile_128x64
+	python3 scripts/compare_def.py $(BASE_TOP_DEF) $(CHECK_TOP_DEF) voq_partition
+
+compare-def-fails:
+	mkdir -p $(OWN)
+	! python3 scripts/compare_def.py tests/cases/def_compare_reference.def tests/cases/def_compare_moved.def \
+	  fakeregfile_128x64 > $(OWN)/compare_def_fails.log 2>&1
+	for item in die "pin shapes" macros; do grep -q "^FAIL  $$item:" $(OWN)/compare_def_fails.log || { echo "$$item did not fail"; exit 1; }; done
+	grep '^FAIL' $(OWN)/compare_def_fails.log
+
 # ALL OWN CHECKS
 # Each check runs whatever the others give, and its log stays in build/own_checks.
-OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets top-ir
+OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets top-ir $(if $(SOURCE),compare-def)
 
 own-checks:
 	@mkdir -p $(OWN); failed=0; for check in $(OWN_CHECKS); do \
@@ -591,15 +648,19 @@ ROUTED_CHECKS = CHECK_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v CHECK_TOP
 	CHECK_PARTITION_LEF=$(PARTITION_ROUTED_VIEWS)/voq_partition.lef
 
 signoff: gds-partition routed-views-partition gds-eco-top
-	signoff run signoff/voq_partition.toml -D revision=base
-	signoff run signoff/voq_top.toml -D revision=base -D views=routed_views
+	signoff run $(PARTITION_SIGNOFF) -D revision=$(REVISION)
+	signoff run $(TOP_SIGNOFF) -D revision=$(REVISION) -D views=routed_views
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS)
 
-.PHONY: signoff
+# The own checks alone on the routed layouts, as the sign-off target runs them.
+own-checks-routed: gds-partition routed-views-partition gds-eco-top
+	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS)
+
+.PHONY: signoff own-checks-routed
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, gathered by revision for chip integration.
-HANDOFF = build/handoff/base
+HANDOFF = build/handoff/$(REVISION)
 
 # The top's own LEF and timing views, one corner a session, for chip integration. The typical corner is
 # named here, since no layout step of the top uses it.

@@ -41,9 +41,18 @@ for step_name in $CI_STEPS; do
     function-top)
       step "$step_name" signoff_step build/ci/function-top signoff/voq_top.toml -D revision=base \
         --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci-function-top ;;
+    function-partition-final)
+      step "$step_name" signoff_step build/ci/function-partition-final signoff/voq_partition_final.toml -D revision=final \
+        --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci-function-partition-final ;;
+    function-top-final)
+      step "$step_name" signoff_step build/ci/function-top-final signoff/voq_top_final.toml -D revision=final \
+        --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci-function-top-final ;;
     early-partition)
       step "$step_name" signoff_step build/ci/early-partition signoff/voq_partition.toml -D revision=base \
         --early "$PARTITION_EARLY_DEF" --out build/signoff/ci-early-partition ;;
+    early-partition-final)
+      step "$step_name" signoff_step build/ci/early-partition-final signoff/voq_partition_final.toml -D revision=final \
+        --early build/flow/final/voq_partition/voq_partition.placed.def --out build/signoff/ci-early-partition-final ;;
     early-top)
       step "$step_name" signoff_step build/ci/early-top signoff/voq_top.toml -D revision=base \
         --early "$TOP_EARLY_DEF" --out build/signoff/ci-early-top ;;
