@@ -596,6 +596,7 @@ $(OWN)/timing/voq_partition.estimated.spef: $(CHECK_PARTITION_ODB)
 flat-timing: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_SPEF)
 	@$(if $(filter 1,$(words $(CHECK_TOP_SPEF) $(CHECK_PARTITION_SPEF))),echo "CHECK_TOP_SPEF and CHECK_PARTITION_SPEF go together"; exit 1,true)
 	@echo "$(FLAT_PARASITICS) parasitics: $(FLAT_TOP_SPEF), $(FLAT_BLOCK_SPEF)"
+	@mkdir -p $(OWN)/timing
 	@$(foreach run,$(FLAT_RUNS),$(call flat_timing,$(run)) > $(OWN)/timing/$(run).log 2>&1; echo $$? > $(OWN)/timing/$(run).status;)
 	@failed=0; for run in $(FLAT_RUNS); do \
 	  log=$(OWN)/timing/$$run.log; grep -h 'WNS' $$log; \
@@ -648,8 +649,8 @@ ROUTED_CHECKS = CHECK_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v CHECK_TOP
 	CHECK_PARTITION_LEF=$(PARTITION_ROUTED_VIEWS)/voq_partition.lef
 
 signoff: gds-partition routed-views-partition gds-eco-top
-	signoff run $(PARTITION_SIGNOFF) -D revision=$(REVISION)
-	signoff run $(TOP_SIGNOFF) -D revision=$(REVISION) -D views=routed_views
+	signoff run $(PARTITION_SIGNOFF) -D revision=$(REVISION) --record
+	signoff run $(TOP_SIGNOFF) -D revision=$(REVISION) -D views=routed_views --record
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS)
 
 # The own checks alone on the routed layouts, as the sign-off target runs them.

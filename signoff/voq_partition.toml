@@ -103,8 +103,8 @@ output_ns = [0.0, 0.5]
 # partition's M6 supply pins in the top's routed layout, in partition coordinates. The sources
 # lines are written by scripts/power_sources.tcl (make power-sources).
 [power]
-sources.VDD = [["M6", 9.344, 1.977], ["M6", 9.344, 7.377], ["M6", 9.344, 12.777], ["M6", 9.344, 18.177], ["M6", 9.344, 23.577], ["M6", 9.344, 28.977], ["M6", 9.344, 34.377], ["M6", 9.344, 39.777], ["M6", 9.344, 45.177], ["M6", 9.344, 50.577], ["M6", 9.344, 55.977], ["M6", 9.344, 61.377], ["M6", 9.344, 66.777], ["M6", 9.344, 72.177], ["M6", 20.144, 1.977], ["M6", 20.144, 7.377], ["M6", 20.144, 12.777], ["M6", 20.144, 18.177], ["M6", 20.144, 23.577], ["M6", 20.144, 28.977], ["M6", 20.144, 34.377], ["M6", 20.144, 39.777], ["M6", 20.144, 45.177], ["M6", 20.144, 50.577], ["M6", 20.144, 55.977], ["M6", 20.144, 61.377], ["M6", 20.144, 66.777], ["M6", 20.144, 72.177], ["M6", 30.944, 1.977], ["M6", 30.944, 7.377], ["M6", 30.944, 12.777], ["M6", 30.944, 18.177], ["M6", 30.944, 23.577], ["M6", 30.944, 28.977], ["M6", 30.944, 34.377], ["M6", 30.944, 39.777], ["M6", 30.944, 45.177], ["M6", 30.944, 50.577], ["M6", 30.944, 55.977], ["M6", 30.944, 61.377], ["M6", 30.944, 66.777], ["M6", 30.944, 72.177], ["M6", 41.744, 1.977], ["M6", 41.744, 7.377], ["M6", 41.744, 12.777], ["M6", 41.744, 18.177], ["M6", 41.744, 23.577], ["M6", 41.744, 28.977], ["M6", 41.744, 34.377], ["M6", 41.744, 39.777], ["M6", 41.744, 45.177], ["M6", 41.744, 50.577], ["M6", 41.744, 55.977], ["M6", 41.744, 61.377], ["M6", 41.744, 66.777], ["M6", 41.744, 72.177], ["M6", 52.544, 1.977], ["M6", 52.544, 7.377], ["M6", 52.544, 12.777], ["M6", 52.544, 18.177], ["M6", 52.544, 23.577], ["M6", 52.544, 28.977], ["M6", 52.544, 34.377], ["M6", 52.544, 39.777], ["M6", 52.544, 45.177], ["M6", 52.544, 50.577], ["M6", 52.544, 55.977], ["M6", 52.544, 61.377], ["M6", 52.544, 66.777], ["M6", 52.544, 72.177], ["M6", 63.344, 1.977], ["M6", 63.344, 7.377], ["M6", 63.344, 12.777], ["M6", 63.344, 18.177], ["M6", 63.344, 23.577], ["M6", 63.344, 28.977], ["M6", 63.344, 34.377], ["M6", 63.344, 39.777], ["M6", 63.344, 45.177], ["M6", 63.344, 50.577], ["M6", 63.344, 55.977], ["M6", 63.344, 61.377], ["M6", 63.344, 66.777], ["M6", 63.344, 72.177], ["M6", 74.144, 1.977], ["M6", 74.144, 7.377], ["M6", 74.144, 12.777], ["M6", 74.144, 18.177], ["M6", 74.144, 23.577], ["M6", 74.144, 28.977], ["M6", 74.144, 34.377], ["M6", 74.144, 39.777], ["M6", 74.144, 45.177], ["M6", 74.144, 50.577], ["M6", 74.144, 55.977], ["M6", 74.144, 61.377], ["M6", 74.144, 66.777], ["M6", 74.144, 72.177], ["M6", 84.944, 1.977], ["M6", 84.944, 7.377], ["M6", 84.944, 12.777], ["M6", 84.944, 18.177], ["M6", 84.944, 23.577], ["M6", 84.944, 28.977], ["M6", 84.944, 34.377], ["M6", 84.944, 39.777], ["M6", 84.944, 45.177], ["M6", 84.944, 50.577], ["M6", 84.944, 55.977], ["M6", 84.944, 61.377], ["M6", 84.944, 66.777], ["M6", 84.944, 72.177], ["M6", 95.744, 1.977], ["M6", 95.744, 7.377], ["M6", 95.744, 12.777], ["M6", 95.744, 18.177], ["M6", 95.744, 23.577], ["M6", 95.744, 28.977], ["M6", 95.744, 34.377], ["M6", 95.744, 39.777], ["M6", 95.744, 45.177], ["M6", 95.744, 50.577], ["M6", 95.744, 55.977], ["M6", 95.744, 61.377], ["M6", 95.744, 66.777], ["M6", 95.744, 72.177], ["M6", 106.544, 1.977], ["M6", 106.544, 7.377], ["M6", 106.544, 12.777], ["M6", 106.544, 18.177], ["M6", 106.544, 23.577], ["M6", 106.544, 28.977], ["M6", 106.544, 34.377], ["M6", 106.544, 39.777], ["M6", 106.544, 45.177], ["M6", 106.544, 50.577], ["M6", 106.544, 55.977], ["M6", 106.544, 61.377], ["M6", 106.544, 66.777], ["M6", 106.544, 72.177], ["M6", 117.344, 1.977], ["M6", 117.344, 7.377], ["M6", 117.344, 12.777], ["M6", 117.344, 18.177], ["M6", 117.344, 23.577], ["M6", 117.344, 28.977], ["M6", 117.344, 34.377], ["M6", 117.344, 39.777], ["M6", 117.344, 45.177], ["M6", 117.344, 50.577], ["M6", 117.344, 55.977], ["M6", 117.344, 61.377], ["M6", 117.344, 66.777], ["M6", 117.344, 72.177], ["M6", 128.144, 1.977], ["M6", 128.144, 7.377], ["M6", 128.144, 12.777], ["M6", 128.144, 18.177], ["M6", 128.144, 23.577], ["M6", 128.144, 28.977], ["M6", 128.144, 34.377], ["M6", 128.144, 39.777], ["M6", 128.144, 45.177], ["M6", 128.144, 50.577], ["M6", 128.144, 55.977], ["M6", 128.144, 61.377], ["M6", 128.144, 66.777], ["M6", 128.144, 72.177], ["M6", 138.944, 1.977], ["M6", 138.944, 7.377], ["M6", 138.944, 12.777], ["M6", 138.944, 18.177], ["M6", 138.944, 23.577], ["M6", 138.944, 28.977], ["M6", 138.944, 34.377], ["M6", 138.944, 39.777], ["M6", 138.944, 45.177], ["M6", 138.944, 50.577], ["M6", 138.944, 55.977], ["M6", 138.944, 61.377], ["M6", 138.944, 66.777], ["M6", 138.944, 72.177], ["M6", 149.744, 1.977], ["M6", 149.744, 7.377], ["M6", 149.744, 12.777], ["M6", 149.744, 18.177], ["M6", 149.744, 23.577], ["M6", 149.744, 28.977], ["M6", 149.744, 34.377], ["M6", 149.744, 39.777], ["M6", 149.744, 45.177], ["M6", 149.744, 50.577], ["M6", 149.744, 55.977], ["M6", 149.744, 61.377], ["M6", 149.744, 66.777], ["M6", 149.744, 72.177]]
-sources.VSS = [["M6", 8.480, 1.593], ["M6", 8.480, 6.993], ["M6", 8.480, 12.393], ["M6", 8.480, 17.793], ["M6", 8.480, 23.193], ["M6", 8.480, 28.593], ["M6", 8.480, 33.993], ["M6", 8.480, 39.393], ["M6", 8.480, 44.793], ["M6", 8.480, 50.193], ["M6", 8.480, 55.593], ["M6", 8.480, 60.993], ["M6", 8.480, 66.393], ["M6", 8.480, 71.793], ["M6", 19.280, 1.593], ["M6", 19.280, 6.993], ["M6", 19.280, 12.393], ["M6", 19.280, 17.793], ["M6", 19.280, 23.193], ["M6", 19.280, 28.593], ["M6", 19.280, 33.993], ["M6", 19.280, 39.393], ["M6", 19.280, 44.793], ["M6", 19.280, 50.193], ["M6", 19.280, 55.593], ["M6", 19.280, 60.993], ["M6", 19.280, 66.393], ["M6", 19.280, 71.793], ["M6", 30.080, 1.593], ["M6", 30.080, 6.993], ["M6", 30.080, 12.393], ["M6", 30.080, 17.793], ["M6", 30.080, 23.193], ["M6", 30.080, 28.593], ["M6", 30.080, 33.993], ["M6", 30.080, 39.393], ["M6", 30.080, 44.793], ["M6", 30.080, 50.193], ["M6", 30.080, 55.593], ["M6", 30.080, 60.993], ["M6", 30.080, 66.393], ["M6", 30.080, 71.793], ["M6", 40.880, 1.593], ["M6", 40.880, 6.993], ["M6", 40.880, 12.393], ["M6", 40.880, 17.793], ["M6", 40.880, 23.193], ["M6", 40.880, 28.593], ["M6", 40.880, 33.993], ["M6", 40.880, 39.393], ["M6", 40.880, 44.793], ["M6", 40.880, 50.193], ["M6", 40.880, 55.593], ["M6", 40.880, 60.993], ["M6", 40.880, 66.393], ["M6", 40.880, 71.793], ["M6", 51.680, 1.593], ["M6", 51.680, 6.993], ["M6", 51.680, 12.393], ["M6", 51.680, 17.793], ["M6", 51.680, 23.193], ["M6", 51.680, 28.593], ["M6", 51.680, 33.993], ["M6", 51.680, 39.393], ["M6", 51.680, 44.793], ["M6", 51.680, 50.193], ["M6", 51.680, 55.593], ["M6", 51.680, 60.993], ["M6", 51.680, 66.393], ["M6", 51.680, 71.793], ["M6", 62.480, 1.593], ["M6", 62.480, 6.993], ["M6", 62.480, 12.393], ["M6", 62.480, 17.793], ["M6", 62.480, 23.193], ["M6", 62.480, 28.593], ["M6", 62.480, 33.993], ["M6", 62.480, 39.393], ["M6", 62.480, 44.793], ["M6", 62.480, 50.193], ["M6", 62.480, 55.593], ["M6", 62.480, 60.993], ["M6", 62.480, 66.393], ["M6", 62.480, 71.793], ["M6", 73.280, 1.593], ["M6", 73.280, 6.993], ["M6", 73.280, 12.393], ["M6", 73.280, 17.793], ["M6", 73.280, 23.193], ["M6", 73.280, 28.593], ["M6", 73.280, 33.993], ["M6", 73.280, 39.393], ["M6", 73.280, 44.793], ["M6", 73.280, 50.193], ["M6", 73.280, 55.593], ["M6", 73.280, 60.993], ["M6", 73.280, 66.393], ["M6", 73.280, 71.793], ["M6", 84.080, 1.593], ["M6", 84.080, 6.993], ["M6", 84.080, 12.393], ["M6", 84.080, 17.793], ["M6", 84.080, 23.193], ["M6", 84.080, 28.593], ["M6", 84.080, 33.993], ["M6", 84.080, 39.393], ["M6", 84.080, 44.793], ["M6", 84.080, 50.193], ["M6", 84.080, 55.593], ["M6", 84.080, 60.993], ["M6", 84.080, 66.393], ["M6", 84.080, 71.793], ["M6", 94.880, 1.593], ["M6", 94.880, 6.993], ["M6", 94.880, 12.393], ["M6", 94.880, 17.793], ["M6", 94.880, 23.193], ["M6", 94.880, 28.593], ["M6", 94.880, 33.993], ["M6", 94.880, 39.393], ["M6", 94.880, 44.793], ["M6", 94.880, 50.193], ["M6", 94.880, 55.593], ["M6", 94.880, 60.993], ["M6", 94.880, 66.393], ["M6", 94.880, 71.793], ["M6", 105.680, 1.593], ["M6", 105.680, 6.993], ["M6", 105.680, 12.393], ["M6", 105.680, 17.793], ["M6", 105.680, 23.193], ["M6", 105.680, 28.593], ["M6", 105.680, 33.993], ["M6", 105.680, 39.393], ["M6", 105.680, 44.793], ["M6", 105.680, 50.193], ["M6", 105.680, 55.593], ["M6", 105.680, 60.993], ["M6", 105.680, 66.393], ["M6", 105.680, 71.793], ["M6", 116.480, 1.593], ["M6", 116.480, 6.993], ["M6", 116.480, 12.393], ["M6", 116.480, 17.793], ["M6", 116.480, 23.193], ["M6", 116.480, 28.593], ["M6", 116.480, 33.993], ["M6", 116.480, 39.393], ["M6", 116.480, 44.793], ["M6", 116.480, 50.193], ["M6", 116.480, 55.593], ["M6", 116.480, 60.993], ["M6", 116.480, 66.393], ["M6", 116.480, 71.793], ["M6", 127.280, 1.593], ["M6", 127.280, 6.993], ["M6", 127.280, 12.393], ["M6", 127.280, 17.793], ["M6", 127.280, 23.193], ["M6", 127.280, 28.593], ["M6", 127.280, 33.993], ["M6", 127.280, 39.393], ["M6", 127.280, 44.793], ["M6", 127.280, 50.193], ["M6", 127.280, 55.593], ["M6", 127.280, 60.993], ["M6", 127.280, 66.393], ["M6", 127.280, 71.793], ["M6", 138.080, 1.593], ["M6", 138.080, 6.993], ["M6", 138.080, 12.393], ["M6", 138.080, 17.793], ["M6", 138.080, 23.193], ["M6", 138.080, 28.593], ["M6", 138.080, 33.993], ["M6", 138.080, 39.393], ["M6", 138.080, 44.793], ["M6", 138.080, 50.193], ["M6", 138.080, 55.593], ["M6", 138.080, 60.993], ["M6", 138.080, 66.393], ["M6", 138.080, 71.793], ["M6", 148.880, 1.593], ["M6", 148.880, 6.993], ["M6", 148.880, 12.393], ["M6", 148.880, 17.793], ["M6", 148.880, 23.193], ["M6", 148.880, 28.593], ["M6", 148.880, 33.993], ["M6", 148.880, 39.393], ["M6", 148.880, 44.793], ["M6", 148.880, 50.193], ["M6", 148.880, 55.593], ["M6", 148.880, 60.993], ["M6", 148.880, 66.393], ["M6", 148.880, 71.793]]
+sources.VDD = [["M6", 3.564, 1.977], ["M6", 3.564, 7.377], ["M6", 3.564, 12.777], ["M6", 3.564, 18.177], ["M6", 3.564, 23.577], ["M6", 3.564, 28.977], ["M6", 3.564, 34.377], ["M6", 3.564, 39.777], ["M6", 3.564, 45.177], ["M6", 3.564, 50.577], ["M6", 3.564, 55.977], ["M6", 3.564, 61.377], ["M6", 3.564, 66.777], ["M6", 3.564, 72.177], ["M6", 8.964, 1.977], ["M6", 8.964, 7.377], ["M6", 8.964, 12.777], ["M6", 8.964, 18.177], ["M6", 8.964, 23.577], ["M6", 8.964, 28.977], ["M6", 8.964, 34.377], ["M6", 8.964, 39.777], ["M6", 8.964, 45.177], ["M6", 8.964, 50.577], ["M6", 8.964, 55.977], ["M6", 8.964, 61.377], ["M6", 8.964, 66.777], ["M6", 8.964, 72.177], ["M6", 14.364, 1.977], ["M6", 14.364, 7.377], ["M6", 14.364, 12.777], ["M6", 14.364, 18.177], ["M6", 14.364, 23.577], ["M6", 14.364, 28.977], ["M6", 14.364, 34.377], ["M6", 14.364, 39.777], ["M6", 14.364, 45.177], ["M6", 14.364, 50.577], ["M6", 14.364, 55.977], ["M6", 14.364, 61.377], ["M6", 14.364, 66.777], ["M6", 14.364, 72.177], ["M6", 19.764, 1.977], ["M6", 19.764, 7.377], ["M6", 19.764, 12.777], ["M6", 19.764, 18.177], ["M6", 19.764, 23.577], ["M6", 19.764, 28.977], ["M6", 19.764, 34.377], ["M6", 19.764, 39.777], ["M6", 19.764, 45.177], ["M6", 19.764, 50.577], ["M6", 19.764, 55.977], ["M6", 19.764, 61.377], ["M6", 19.764, 66.777], ["M6", 19.764, 72.177], ["M6", 25.164, 1.977], ["M6", 25.164, 7.377], ["M6", 25.164, 12.777], ["M6", 25.164, 18.177], ["M6", 25.164, 23.577], ["M6", 25.164, 28.977], ["M6", 25.164, 34.377], ["M6", 25.164, 39.777], ["M6", 25.164, 45.177], ["M6", 25.164, 50.577], ["M6", 25.164, 55.977], ["M6", 25.164, 61.377], ["M6", 25.164, 66.777], ["M6", 25.164, 72.177], ["M6", 30.564, 1.977], ["M6", 30.564, 7.377], ["M6", 30.564, 12.777], ["M6", 30.564, 18.177], ["M6", 30.564, 23.577], ["M6", 30.564, 28.977], ["M6", 30.564, 34.377], ["M6", 30.564, 39.777], ["M6", 30.564, 45.177], ["M6", 30.564, 50.577], ["M6", 30.564, 55.977], ["M6", 30.564, 61.377], ["M6", 30.564, 66.777], ["M6", 30.564, 72.177], ["M6", 35.964, 1.977], ["M6", 35.964, 7.377], ["M6", 35.964, 12.777], ["M6", 35.964, 18.177], ["M6", 35.964, 23.577], ["M6", 35.964, 28.977], ["M6", 35.964, 34.377], ["M6", 35.964, 39.777], ["M6", 35.964, 45.177], ["M6", 35.964, 50.577], ["M6", 35.964, 55.977], ["M6", 35.964, 61.377], ["M6", 35.964, 66.777], ["M6", 35.964, 72.177], ["M6", 41.364, 1.977], ["M6", 41.364, 7.377], ["M6", 41.364, 12.777], ["M6", 41.364, 18.177], ["M6", 41.364, 23.577], ["M6", 41.364, 28.977], ["M6", 41.364, 34.377], ["M6", 41.364, 39.777], ["M6", 41.364, 45.177], ["M6", 41.364, 50.577], ["M6", 41.364, 55.977], ["M6", 41.364, 61.377], ["M6", 41.364, 66.777], ["M6", 41.364, 72.177], ["M6", 46.764, 1.977], ["M6", 46.764, 7.377], ["M6", 46.764, 12.777], ["M6", 46.764, 18.177], ["M6", 46.764, 23.577], ["M6", 46.764, 28.977], ["M6", 46.764, 34.377], ["M6", 46.764, 39.777], ["M6", 46.764, 45.177], ["M6", 46.764, 50.577], ["M6", 46.764, 55.977], ["M6", 46.764, 61.377], ["M6", 46.764, 66.777], ["M6", 46.764, 72.177], ["M6", 52.164, 1.977], ["M6", 52.164, 7.377], ["M6", 52.164, 12.777], ["M6", 52.164, 18.177], ["M6", 52.164, 23.577], ["M6", 52.164, 28.977], ["M6", 52.164, 34.377], ["M6", 52.164, 39.777], ["M6", 52.164, 45.177], ["M6", 52.164, 50.577], ["M6", 52.164, 55.977], ["M6", 52.164, 61.377], ["M6", 52.164, 66.777], ["M6", 52.164, 72.177], ["M6", 57.564, 1.977], ["M6", 57.564, 7.377], ["M6", 57.564, 12.777], ["M6", 57.564, 18.177], ["M6", 57.564, 23.577], ["M6", 57.564, 28.977], ["M6", 57.564, 34.377], ["M6", 57.564, 39.777], ["M6", 57.564, 45.177], ["M6", 57.564, 50.577], ["M6", 57.564, 55.977], ["M6", 57.564, 61.377], ["M6", 57.564, 66.777], ["M6", 57.564, 72.177], ["M6", 62.964, 1.977], ["M6", 62.964, 7.377], ["M6", 62.964, 12.777], ["M6", 62.964, 18.177], ["M6", 62.964, 23.577], ["M6", 62.964, 28.977], ["M6", 62.964, 34.377], ["M6", 62.964, 39.777], ["M6", 62.964, 45.177], ["M6", 62.964, 50.577], ["M6", 62.964, 55.977], ["M6", 62.964, 61.377], ["M6", 62.964, 66.777], ["M6", 62.964, 72.177], ["M6", 68.364, 1.977], ["M6", 68.364, 7.377], ["M6", 68.364, 12.777], ["M6", 68.364, 18.177], ["M6", 68.364, 23.577], ["M6", 68.364, 28.977], ["M6", 68.364, 34.377], ["M6", 68.364, 39.777], ["M6", 68.364, 45.177], ["M6", 68.364, 50.577], ["M6", 68.364, 55.977], ["M6", 68.364, 61.377], ["M6", 68.364, 66.777], ["M6", 68.364, 72.177], ["M6", 73.764, 1.977], ["M6", 73.764, 7.377], ["M6", 73.764, 12.777], ["M6", 73.764, 18.177], ["M6", 73.764, 23.577], ["M6", 73.764, 28.977], ["M6", 73.764, 34.377], ["M6", 73.764, 39.777], ["M6", 73.764, 45.177], ["M6", 73.764, 50.577], ["M6", 73.764, 55.977], ["M6", 73.764, 61.377], ["M6", 73.764, 66.777], ["M6", 73.764, 72.177], ["M6", 79.164, 1.977], ["M6", 79.164, 7.377], ["M6", 79.164, 12.777], ["M6", 79.164, 18.177], ["M6", 79.164, 23.577], ["M6", 79.164, 28.977], ["M6", 79.164, 34.377], ["M6", 79.164, 39.777], ["M6", 79.164, 45.177], ["M6", 79.164, 50.577], ["M6", 79.164, 55.977], ["M6", 79.164, 61.377], ["M6", 79.164, 66.777], ["M6", 79.164, 72.177], ["M6", 84.564, 1.977], ["M6", 84.564, 7.377], ["M6", 84.564, 12.777], ["M6", 84.564, 18.177], ["M6", 84.564, 23.577], ["M6", 84.564, 28.977], ["M6", 84.564, 34.377], ["M6", 84.564, 39.777], ["M6", 84.564, 45.177], ["M6", 84.564, 50.577], ["M6", 84.564, 55.977], ["M6", 84.564, 61.377], ["M6", 84.564, 66.777], ["M6", 84.564, 72.177], ["M6", 89.964, 1.977], ["M6", 89.964, 7.377], ["M6", 89.964, 12.777], ["M6", 89.964, 18.177], ["M6", 89.964, 23.577], ["M6", 89.964, 28.977], ["M6", 89.964, 34.377], ["M6", 89.964, 39.777], ["M6", 89.964, 45.177], ["M6", 89.964, 50.577], ["M6", 89.964, 55.977], ["M6", 89.964, 61.377], ["M6", 89.964, 66.777], ["M6", 89.964, 72.177], ["M6", 95.364, 1.977], ["M6", 95.364, 7.377], ["M6", 95.364, 12.777], ["M6", 95.364, 18.177], ["M6", 95.364, 23.577], ["M6", 95.364, 28.977], ["M6", 95.364, 34.377], ["M6", 95.364, 39.777], ["M6", 95.364, 45.177], ["M6", 95.364, 50.577], ["M6", 95.364, 55.977], ["M6", 95.364, 61.377], ["M6", 95.364, 66.777], ["M6", 95.364, 72.177], ["M6", 100.764, 1.977], ["M6", 100.764, 7.377], ["M6", 100.764, 12.777], ["M6", 100.764, 18.177], ["M6", 100.764, 23.577], ["M6", 100.764, 28.977], ["M6", 100.764, 34.377], ["M6", 100.764, 39.777], ["M6", 100.764, 45.177], ["M6", 100.764, 50.577], ["M6", 100.764, 55.977], ["M6", 100.764, 61.377], ["M6", 100.764, 66.777], ["M6", 100.764, 72.177], ["M6", 106.164, 1.977], ["M6", 106.164, 7.377], ["M6", 106.164, 12.777], ["M6", 106.164, 18.177], ["M6", 106.164, 23.577], ["M6", 106.164, 28.977], ["M6", 106.164, 34.377], ["M6", 106.164, 39.777], ["M6", 106.164, 45.177], ["M6", 106.164, 50.577], ["M6", 106.164, 55.977], ["M6", 106.164, 61.377], ["M6", 106.164, 66.777], ["M6", 106.164, 72.177], ["M6", 111.564, 1.977], ["M6", 111.564, 7.377], ["M6", 111.564, 12.777], ["M6", 111.564, 18.177], ["M6", 111.564, 23.577], ["M6", 111.564, 28.977], ["M6", 111.564, 34.377], ["M6", 111.564, 39.777], ["M6", 111.564, 45.177], ["M6", 111.564, 50.577], ["M6", 111.564, 55.977], ["M6", 111.564, 61.377], ["M6", 111.564, 66.777], ["M6", 111.564, 72.177], ["M6", 116.964, 1.977], ["M6", 116.964, 7.377], ["M6", 116.964, 12.777], ["M6", 116.964, 18.177], ["M6", 116.964, 23.577], ["M6", 116.964, 28.977], ["M6", 116.964, 34.377], ["M6", 116.964, 39.777], ["M6", 116.964, 45.177], ["M6", 116.964, 50.577], ["M6", 116.964, 55.977], ["M6", 116.964, 61.377], ["M6", 116.964, 66.777], ["M6", 116.964, 72.177], ["M6", 122.364, 1.977], ["M6", 122.364, 7.377], ["M6", 122.364, 12.777], ["M6", 122.364, 18.177], ["M6", 122.364, 23.577], ["M6", 122.364, 28.977], ["M6", 122.364, 34.377], ["M6", 122.364, 39.777], ["M6", 122.364, 45.177], ["M6", 122.364, 50.577], ["M6", 122.364, 55.977], ["M6", 122.364, 61.377], ["M6", 122.364, 66.777], ["M6", 122.364, 72.177], ["M6", 127.764, 1.977], ["M6", 127.764, 7.377], ["M6", 127.764, 12.777], ["M6", 127.764, 18.177], ["M6", 127.764, 23.577], ["M6", 127.764, 28.977], ["M6", 127.764, 34.377], ["M6", 127.764, 39.777], ["M6", 127.764, 45.177], ["M6", 127.764, 50.577], ["M6", 127.764, 55.977], ["M6", 127.764, 61.377], ["M6", 127.764, 66.777], ["M6", 127.764, 72.177], ["M6", 133.164, 1.977], ["M6", 133.164, 7.377], ["M6", 133.164, 12.777], ["M6", 133.164, 18.177], ["M6", 133.164, 23.577], ["M6", 133.164, 28.977], ["M6", 133.164, 34.377], ["M6", 133.164, 39.777], ["M6", 133.164, 45.177], ["M6", 133.164, 50.577], ["M6", 133.164, 55.977], ["M6", 133.164, 61.377], ["M6", 133.164, 66.777], ["M6", 133.164, 72.177], ["M6", 138.564, 1.977], ["M6", 138.564, 7.377], ["M6", 138.564, 12.777], ["M6", 138.564, 18.177], ["M6", 138.564, 23.577], ["M6", 138.564, 28.977], ["M6", 138.564, 34.377], ["M6", 138.564, 39.777], ["M6", 138.564, 45.177], ["M6", 138.564, 50.577], ["M6", 138.564, 55.977], ["M6", 138.564, 61.377], ["M6", 138.564, 66.777], ["M6", 138.564, 72.177], ["M6", 143.964, 1.977], ["M6", 143.964, 7.377], ["M6", 143.964, 12.777], ["M6", 143.964, 18.177], ["M6", 143.964, 23.577], ["M6", 143.964, 28.977], ["M6", 143.964, 34.377], ["M6", 143.964, 39.777], ["M6", 143.964, 45.177], ["M6", 143.964, 50.577], ["M6", 143.964, 55.977], ["M6", 143.964, 61.377], ["M6", 143.964, 66.777], ["M6", 143.964, 72.177], ["M6", 149.364, 1.977], ["M6", 149.364, 7.377], ["M6", 149.364, 12.777], ["M6", 149.364, 18.177], ["M6", 149.364, 23.577], ["M6", 149.364, 28.977], ["M6", 149.364, 34.377], ["M6", 149.364, 39.777], ["M6", 149.364, 45.177], ["M6", 149.364, 50.577], ["M6", 149.364, 55.977], ["M6", 149.364, 61.377], ["M6", 149.364, 66.777], ["M6", 149.364, 72.177]]
+sources.VSS = [["M6", 2.700, 1.593], ["M6", 2.700, 6.993], ["M6", 2.700, 12.393], ["M6", 2.700, 17.793], ["M6", 2.700, 23.193], ["M6", 2.700, 28.593], ["M6", 2.700, 33.993], ["M6", 2.700, 39.393], ["M6", 2.700, 44.793], ["M6", 2.700, 50.193], ["M6", 2.700, 55.593], ["M6", 2.700, 60.993], ["M6", 2.700, 66.393], ["M6", 2.700, 71.793], ["M6", 8.100, 1.593], ["M6", 8.100, 6.993], ["M6", 8.100, 12.393], ["M6", 8.100, 17.793], ["M6", 8.100, 23.193], ["M6", 8.100, 28.593], ["M6", 8.100, 33.993], ["M6", 8.100, 39.393], ["M6", 8.100, 44.793], ["M6", 8.100, 50.193], ["M6", 8.100, 55.593], ["M6", 8.100, 60.993], ["M6", 8.100, 66.393], ["M6", 8.100, 71.793], ["M6", 13.500, 1.593], ["M6", 13.500, 6.993], ["M6", 13.500, 12.393], ["M6", 13.500, 17.793], ["M6", 13.500, 23.193], ["M6", 13.500, 28.593], ["M6", 13.500, 33.993], ["M6", 13.500, 39.393], ["M6", 13.500, 44.793], ["M6", 13.500, 50.193], ["M6", 13.500, 55.593], ["M6", 13.500, 60.993], ["M6", 13.500, 66.393], ["M6", 13.500, 71.793], ["M6", 18.900, 1.593], ["M6", 18.900, 6.993], ["M6", 18.900, 12.393], ["M6", 18.900, 17.793], ["M6", 18.900, 23.193], ["M6", 18.900, 28.593], ["M6", 18.900, 33.993], ["M6", 18.900, 39.393], ["M6", 18.900, 44.793], ["M6", 18.900, 50.193], ["M6", 18.900, 55.593], ["M6", 18.900, 60.993], ["M6", 18.900, 66.393], ["M6", 18.900, 71.793], ["M6", 24.300, 1.593], ["M6", 24.300, 6.993], ["M6", 24.300, 12.393], ["M6", 24.300, 17.793], ["M6", 24.300, 23.193], ["M6", 24.300, 28.593], ["M6", 24.300, 33.993], ["M6", 24.300, 39.393], ["M6", 24.300, 44.793], ["M6", 24.300, 50.193], ["M6", 24.300, 55.593], ["M6", 24.300, 60.993], ["M6", 24.300, 66.393], ["M6", 24.300, 71.793], ["M6", 29.700, 1.593], ["M6", 29.700, 6.993], ["M6", 29.700, 12.393], ["M6", 29.700, 17.793], ["M6", 29.700, 23.193], ["M6", 29.700, 28.593], ["M6", 29.700, 33.993], ["M6", 29.700, 39.393], ["M6", 29.700, 44.793], ["M6", 29.700, 50.193], ["M6", 29.700, 55.593], ["M6", 29.700, 60.993], ["M6", 29.700, 66.393], ["M6", 29.700, 71.793], ["M6", 35.100, 1.593], ["M6", 35.100, 6.993], ["M6", 35.100, 12.393], ["M6", 35.100, 17.793], ["M6", 35.100, 23.193], ["M6", 35.100, 28.593], ["M6", 35.100, 33.993], ["M6", 35.100, 39.393], ["M6", 35.100, 44.793], ["M6", 35.100, 50.193], ["M6", 35.100, 55.593], ["M6", 35.100, 60.993], ["M6", 35.100, 66.393], ["M6", 35.100, 71.793], ["M6", 40.500, 1.593], ["M6", 40.500, 6.993], ["M6", 40.500, 12.393], ["M6", 40.500, 17.793], ["M6", 40.500, 23.193], ["M6", 40.500, 28.593], ["M6", 40.500, 33.993], ["M6", 40.500, 39.393], ["M6", 40.500, 44.793], ["M6", 40.500, 50.193], ["M6", 40.500, 55.593], ["M6", 40.500, 60.993], ["M6", 40.500, 66.393], ["M6", 40.500, 71.793], ["M6", 45.900, 1.593], ["M6", 45.900, 6.993], ["M6", 45.900, 12.393], ["M6", 45.900, 17.793], ["M6", 45.900, 23.193], ["M6", 45.900, 28.593], ["M6", 45.900, 33.993], ["M6", 45.900, 39.393], ["M6", 45.900, 44.793], ["M6", 45.900, 50.193], ["M6", 45.900, 55.593], ["M6", 45.900, 60.993], ["M6", 45.900, 66.393], ["M6", 45.900, 71.793], ["M6", 51.300, 1.593], ["M6", 51.300, 6.993], ["M6", 51.300, 12.393], ["M6", 51.300, 17.793], ["M6", 51.300, 23.193], ["M6", 51.300, 28.593], ["M6", 51.300, 33.993], ["M6", 51.300, 39.393], ["M6", 51.300, 44.793], ["M6", 51.300, 50.193], ["M6", 51.300, 55.593], ["M6", 51.300, 60.993], ["M6", 51.300, 66.393], ["M6", 51.300, 71.793], ["M6", 56.700, 1.593], ["M6", 56.700, 6.993], ["M6", 56.700, 12.393], ["M6", 56.700, 17.793], ["M6", 56.700, 23.193], ["M6", 56.700, 28.593], ["M6", 56.700, 33.993], ["M6", 56.700, 39.393], ["M6", 56.700, 44.793], ["M6", 56.700, 50.193], ["M6", 56.700, 55.593], ["M6", 56.700, 60.993], ["M6", 56.700, 66.393], ["M6", 56.700, 71.793], ["M6", 62.100, 1.593], ["M6", 62.100, 6.993], ["M6", 62.100, 12.393], ["M6", 62.100, 17.793], ["M6", 62.100, 23.193], ["M6", 62.100, 28.593], ["M6", 62.100, 33.993], ["M6", 62.100, 39.393], ["M6", 62.100, 44.793], ["M6", 62.100, 50.193], ["M6", 62.100, 55.593], ["M6", 62.100, 60.993], ["M6", 62.100, 66.393], ["M6", 62.100, 71.793], ["M6", 67.500, 1.593], ["M6", 67.500, 6.993], ["M6", 67.500, 12.393], ["M6", 67.500, 17.793], ["M6", 67.500, 23.193], ["M6", 67.500, 28.593], ["M6", 67.500, 33.993], ["M6", 67.500, 39.393], ["M6", 67.500, 44.793], ["M6", 67.500, 50.193], ["M6", 67.500, 55.593], ["M6", 67.500, 60.993], ["M6", 67.500, 66.393], ["M6", 67.500, 71.793], ["M6", 72.900, 1.593], ["M6", 72.900, 6.993], ["M6", 72.900, 12.393], ["M6", 72.900, 17.793], ["M6", 72.900, 23.193], ["M6", 72.900, 28.593], ["M6", 72.900, 33.993], ["M6", 72.900, 39.393], ["M6", 72.900, 44.793], ["M6", 72.900, 50.193], ["M6", 72.900, 55.593], ["M6", 72.900, 60.993], ["M6", 72.900, 66.393], ["M6", 72.900, 71.793], ["M6", 78.300, 1.593], ["M6", 78.300, 6.993], ["M6", 78.300, 12.393], ["M6", 78.300, 17.793], ["M6", 78.300, 23.193], ["M6", 78.300, 28.593], ["M6", 78.300, 33.993], ["M6", 78.300, 39.393], ["M6", 78.300, 44.793], ["M6", 78.300, 50.193], ["M6", 78.300, 55.593], ["M6", 78.300, 60.993], ["M6", 78.300, 66.393], ["M6", 78.300, 71.793], ["M6", 83.700, 1.593], ["M6", 83.700, 6.993], ["M6", 83.700, 12.393], ["M6", 83.700, 17.793], ["M6", 83.700, 23.193], ["M6", 83.700, 28.593], ["M6", 83.700, 33.993], ["M6", 83.700, 39.393], ["M6", 83.700, 44.793], ["M6", 83.700, 50.193], ["M6", 83.700, 55.593], ["M6", 83.700, 60.993], ["M6", 83.700, 66.393], ["M6", 83.700, 71.793], ["M6", 89.100, 1.593], ["M6", 89.100, 6.993], ["M6", 89.100, 12.393], ["M6", 89.100, 17.793], ["M6", 89.100, 23.193], ["M6", 89.100, 28.593], ["M6", 89.100, 33.993], ["M6", 89.100, 39.393], ["M6", 89.100, 44.793], ["M6", 89.100, 50.193], ["M6", 89.100, 55.593], ["M6", 89.100, 60.993], ["M6", 89.100, 66.393], ["M6", 89.100, 71.793], ["M6", 94.500, 1.593], ["M6", 94.500, 6.993], ["M6", 94.500, 12.393], ["M6", 94.500, 17.793], ["M6", 94.500, 23.193], ["M6", 94.500, 28.593], ["M6", 94.500, 33.993], ["M6", 94.500, 39.393], ["M6", 94.500, 44.793], ["M6", 94.500, 50.193], ["M6", 94.500, 55.593], ["M6", 94.500, 60.993], ["M6", 94.500, 66.393], ["M6", 94.500, 71.793], ["M6", 99.900, 1.593], ["M6", 99.900, 6.993], ["M6", 99.900, 12.393], ["M6", 99.900, 17.793], ["M6", 99.900, 23.193], ["M6", 99.900, 28.593], ["M6", 99.900, 33.993], ["M6", 99.900, 39.393], ["M6", 99.900, 44.793], ["M6", 99.900, 50.193], ["M6", 99.900, 55.593], ["M6", 99.900, 60.993], ["M6", 99.900, 66.393], ["M6", 99.900, 71.793], ["M6", 105.300, 1.593], ["M6", 105.300, 6.993], ["M6", 105.300, 12.393], ["M6", 105.300, 17.793], ["M6", 105.300, 23.193], ["M6", 105.300, 28.593], ["M6", 105.300, 33.993], ["M6", 105.300, 39.393], ["M6", 105.300, 44.793], ["M6", 105.300, 50.193], ["M6", 105.300, 55.593], ["M6", 105.300, 60.993], ["M6", 105.300, 66.393], ["M6", 105.300, 71.793], ["M6", 110.700, 1.593], ["M6", 110.700, 6.993], ["M6", 110.700, 12.393], ["M6", 110.700, 17.793], ["M6", 110.700, 23.193], ["M6", 110.700, 28.593], ["M6", 110.700, 33.993], ["M6", 110.700, 39.393], ["M6", 110.700, 44.793], ["M6", 110.700, 50.193], ["M6", 110.700, 55.593], ["M6", 110.700, 60.993], ["M6", 110.700, 66.393], ["M6", 110.700, 71.793], ["M6", 116.100, 1.593], ["M6", 116.100, 6.993], ["M6", 116.100, 12.393], ["M6", 116.100, 17.793], ["M6", 116.100, 23.193], ["M6", 116.100, 28.593], ["M6", 116.100, 33.993], ["M6", 116.100, 39.393], ["M6", 116.100, 44.793], ["M6", 116.100, 50.193], ["M6", 116.100, 55.593], ["M6", 116.100, 60.993], ["M6", 116.100, 66.393], ["M6", 116.100, 71.793], ["M6", 121.500, 1.593], ["M6", 121.500, 6.993], ["M6", 121.500, 12.393], ["M6", 121.500, 17.793], ["M6", 121.500, 23.193], ["M6", 121.500, 28.593], ["M6", 121.500, 33.993], ["M6", 121.500, 39.393], ["M6", 121.500, 44.793], ["M6", 121.500, 50.193], ["M6", 121.500, 55.593], ["M6", 121.500, 60.993], ["M6", 121.500, 66.393], ["M6", 121.500, 71.793], ["M6", 126.900, 1.593], ["M6", 126.900, 6.993], ["M6", 126.900, 12.393], ["M6", 126.900, 17.793], ["M6", 126.900, 23.193], ["M6", 126.900, 28.593], ["M6", 126.900, 33.993], ["M6", 126.900, 39.393], ["M6", 126.900, 44.793], ["M6", 126.900, 50.193], ["M6", 126.900, 55.593], ["M6", 126.900, 60.993], ["M6", 126.900, 66.393], ["M6", 126.900, 71.793], ["M6", 132.300, 1.593], ["M6", 132.300, 6.993], ["M6", 132.300, 12.393], ["M6", 132.300, 17.793], ["M6", 132.300, 23.193], ["M6", 132.300, 28.593], ["M6", 132.300, 33.993], ["M6", 132.300, 39.393], ["M6", 132.300, 44.793], ["M6", 132.300, 50.193], ["M6", 132.300, 55.593], ["M6", 132.300, 60.993], ["M6", 132.300, 66.393], ["M6", 132.300, 71.793], ["M6", 137.700, 1.593], ["M6", 137.700, 6.993], ["M6", 137.700, 12.393], ["M6", 137.700, 17.793], ["M6", 137.700, 23.193], ["M6", 137.700, 28.593], ["M6", 137.700, 33.993], ["M6", 137.700, 39.393], ["M6", 137.700, 44.793], ["M6", 137.700, 50.193], ["M6", 137.700, 55.593], ["M6", 137.700, 60.993], ["M6", 137.700, 66.393], ["M6", 137.700, 71.793], ["M6", 143.100, 1.593], ["M6", 143.100, 6.993], ["M6", 143.100, 12.393], ["M6", 143.100, 17.793], ["M6", 143.100, 23.193], ["M6", 143.100, 28.593], ["M6", 143.100, 33.993], ["M6", 143.100, 39.393], ["M6", 143.100, 44.793], ["M6", 143.100, 50.193], ["M6", 143.100, 55.593], ["M6", 143.100, 60.993], ["M6", 143.100, 66.393], ["M6", 143.100, 71.793], ["M6", 148.500, 1.593], ["M6", 148.500, 6.993], ["M6", 148.500, 12.393], ["M6", 148.500, 17.793], ["M6", 148.500, 23.193], ["M6", 148.500, 28.593], ["M6", 148.500, 33.993], ["M6", 148.500, 39.393], ["M6", 148.500, 44.793], ["M6", 148.500, 50.193], ["M6", 148.500, 55.593], ["M6", 148.500, 60.993], ["M6", 148.500, 66.393], ["M6", 148.500, 71.793]]
 
 [[macro]]
 name = "fakeregfile_128x64"

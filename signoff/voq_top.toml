@@ -114,5 +114,5 @@ reason = "held by the register block while its acknowledge is high; the slave ta
 # along shared rows, each 16 um pad feeding the M9 straps of its rail that it covers. The sources
 # lines are written by scripts/power_sources.tcl (make power-sources).
 [power]
-sources.VDD = [["M9", 23.280, 14.000], ["M9", 23.280, 20.000], ["M9", 23.280, 26.000], ["M9", 53.280, 14.000], ["M9", 53.280, 20.000], ["M9", 53.280, 26.000], ["M9", 98.280, 14.000], ["M9", 98.280, 20.000], ["M9", 98.280, 26.000], ["M9", 143.280, 14.000], ["M9", 143.280, 20.000], ["M9", 143.280, 26.000], ["M9", 173.280, 14.000], ["M9", 173.280, 20.000], ["M9", 173.280, 26.000], ["M9", 23.280, 54.000], ["M9", 23.280, 60.000], ["M9", 23.280, 66.000], ["M9", 53.280, 54.000], ["M9", 53.280, 60.000], ["M9", 53.280, 66.000], ["M9", 98.280, 54.000], ["M9", 98.280, 60.000], ["M9", 98.280, 66.000], ["M9", 143.280, 54.000], ["M9", 143.280, 60.000], ["M9", 143.280, 66.000], ["M9", 173.280, 54.000], ["M9", 173.280, 60.000], ["M9", 173.280, 66.000], ["M9", 23.280, 94.000], ["M9", 23.280, 100.000], ["M9", 23.280, 106.000], ["M9", 53.280, 94.000], ["M9", 53.280, 100.000], ["M9", 53.280, 106.000], ["M9", 98.280, 94.000], ["M9", 98.280, 100.000], ["M9", 98.280, 106.000], ["M9", 143.280, 94.000], ["M9", 143.280, 100.000], ["M9", 143.280, 106.000], ["M9", 173.280, 94.000], ["M9", 173.280, 100.000], ["M9", 173.280, 106.000], ["M9", 23.280, 134.000], ["M9", 23.280, 140.000], ["M9", 23.280, 146.000], ["M9", 53.280, 134.000], ["M9", 53.280, 140.000], ["M9", 53.280, 146.000], ["M9", 98.280, 134.000], ["M9", 98.280, 140.000], ["M9", 98.280, 146.000], ["M9", 143.280, 134.000], ["M9", 143.280, 140.000], ["M9", 143.280, 146.000], ["M9", 173.280, 134.000], ["M9", 173.280, 140.000], ["M9", 173.280, 146.000], ["M9", 23.280, 174.000], ["M9", 23.280, 180.000], ["M9", 23.280, 186.000], ["M9", 53.280, 174.000], ["M9", 53.280, 180.000], ["M9", 53.280, 186.000], ["M9", 98.280, 174.000], ["M9", 98.280, 180.000], ["M9", 98.280, 186.000], ["M9", 143.280, 174.000], ["M9", 143.280, 180.000], ["M9", 143.280, 186.000], ["M9", 173.280, 174.000], ["M9", 173.280, 180.000], ["M9", 173.280, 186.000], ["M9", 23.280, 214.000], ["M9", 23.280, 220.000], ["M9", 23.280, 226.000], ["M9", 53.280, 214.000], ["M9", 53.280, 220.000], ["M9", 53.280, 226.000], ["M9", 98.280, 214.000], ["M9", 98.280, 220.000], ["M9", 98.280, 226.000], ["M9", 143.280, 214.000], ["M9", 143.280, 220.000], ["M9", 143.280, 226.000], ["M9", 173.280, 214.000], ["M9", 173.280, 220.000], ["M9", 173.280, 226.000], ["M9", 23.280, 254.000], ["M9", 23.280, 260.000], ["M9", 23.280, 266.000], ["M9", 53.280, 254.000], ["M9", 53.280, 260.000], ["M9", 53.280, 266.000], ["M9", 98.280, 254.000], ["M9", 98.280, 260.000], ["M9", 98.280, 266.000], ["M9", 143.280, 254.000], ["M9", 143.280, 260.000], ["M9", 143.280, 266.000], ["M9", 173.280, 254.000], ["M9", 173.280, 260.000], ["M9", 173.280, 266.000], ["M9", 23.280, 294.000], ["M9", 23.280, 300.000], ["M9", 23.280, 306.000], ["M9", 53.280, 294.000], ["M9", 53.280, 300.000], ["M9", 53.280, 306.000], ["M9", 98.280, 294.000], ["M9", 98.280, 300.000], ["M9", 98.280, 306.000], ["M9", 143.280, 294.000], ["M9", 143.280, 300.000], ["M9", 143.280, 306.000], ["M9", 173.280, 294.000], ["M9", 173.280, 300.000], ["M9", 173.280, 306.000], ["M9", 23.280, 334.000], ["M9", 23.280, 340.000], ["M9", 23.280, 346.000], ["M9", 53.280, 334.000], ["M9", 53.280, 340.000], ["M9", 53.280, 346.000], ["M9", 98.280, 334.000], ["M9", 98.280, 340.000], ["M9", 98.280, 346.000], ["M9", 143.280, 334.000], ["M9", 143.280, 340.000], ["M9", 143.280, 346.000], ["M9", 173.280, 334.000], ["M9", 173.280, 340.000], ["M9", 173.280, 346.000], ["M9", 23.280, 374.000], ["M9", 23.280, 380.000], ["M9", 23.280, 386.000], ["M9", 53.280, 374.000], ["M9", 53.280, 380.000], ["M9", 53.280, 386.000], ["M9", 98.280, 374.000], ["M9", 98.280, 380.000], ["M9", 98.280, 386.000], ["M9", 143.280, 374.000], ["M9", 143.280, 380.000], ["M9", 143.280, 386.000], ["M9", 173.280, 374.000], ["M9", 173.280, 380.000], ["M9", 173.280, 386.000], ["M9", 23.280, 414.000], ["M9", 23.280, 420.000], ["M9", 23.280, 426.000], ["M9", 53.280, 414.000], ["M9", 53.280, 420.000], ["M9", 53.280, 426.000], ["M9", 98.280, 414.000], ["M9", 98.280, 420.000], ["M9", 98.280, 426.000], ["M9", 143.280, 414.000], ["M9", 143.280, 420.000], ["M9", 143.280, 426.000], ["M9", 173.280, 414.000], ["M9", 173.280, 420.000], ["M9", 173.280, 426.000], ["M9", 23.280, 454.000], ["M9", 23.280, 460.000], ["M9", 23.280, 466.000], ["M9", 53.280, 454.000], ["M9", 53.280, 460.000], ["M9", 53.280, 466.000], ["M9", 98.280, 454.000], ["M9", 98.280, 460.000], ["M9", 98.280, 466.000], ["M9", 143.280, 454.000], ["M9", 143.280, 460.000], ["M9", 143.280, 466.000], ["M9", 173.280, 454.000], ["M9", 173.280, 460.000], ["M9", 173.280, 466.000], ["M9", 23.280, 494.000], ["M9", 23.280, 500.000], ["M9", 23.280, 506.000], ["M9", 53.280, 494.000], ["M9", 53.280, 500.000], ["M9", 53.280, 506.000], ["M9", 98.280, 494.000], ["M9", 98.280, 500.000], ["M9", 98.280, 506.000], ["M9", 143.280, 494.000], ["M9", 143.280, 500.000], ["M9", 143.280, 506.000], ["M9", 173.280, 494.000], ["M9", 173.280, 500.000], ["M9", 173.280, 506.000], ["M9", 23.280, 534.000], ["M9", 23.280, 540.000], ["M9", 23.280, 546.000], ["M9", 53.280, 534.000], ["M9", 53.280, 540.000], ["M9", 53.280, 546.000], ["M9", 98.280, 534.000], ["M9", 98.280, 540.000], ["M9", 98.280, 546.000], ["M9", 143.280, 534.000], ["M9", 143.280, 540.000], ["M9", 143.280, 546.000], ["M9", 173.280, 534.000], ["M9", 173.280, 540.000], ["M9", 173.280, 546.000], ["M9", 23.280, 574.000], ["M9", 23.280, 580.000], ["M9", 23.280, 586.000], ["M9", 53.280, 574.000], ["M9", 53.280, 580.000], ["M9", 53.280, 586.000], ["M9", 98.280, 574.000], ["M9", 98.280, 580.000], ["M9", 98.280, 586.000], ["M9", 143.280, 574.000], ["M9", 143.280, 580.000], ["M9", 143.280, 586.000], ["M9", 173.280, 574.000], ["M9", 173.280, 580.000], ["M9", 173.280, 586.000], ["M9", 23.280, 614.000], ["M9", 23.280, 620.000], ["M9", 23.280, 626.000], ["M9", 53.280, 614.000], ["M9", 53.280, 620.000], ["M9", 53.280, 626.000], ["M9", 98.280, 614.000], ["M9", 98.280, 620.000], ["M9", 98.280, 626.000], ["M9", 143.280, 614.000], ["M9", 143.280, 620.000], ["M9", 143.280, 626.000], ["M9", 173.280, 614.000], ["M9", 173.280, 620.000], ["M9", 173.280, 626.000], ["M9", 23.280, 654.000], ["M9", 23.280, 660.000], ["M9", 23.280, 666.000], ["M9", 53.280, 654.000], ["M9", 53.280, 660.000], ["M9", 53.280, 666.000], ["M9", 98.280, 654.000], ["M9", 98.280, 660.000], ["M9", 98.280, 666.000], ["M9", 143.280, 654.000], ["M9", 143.280, 660.000], ["M9", 143.280, 666.000], ["M9", 173.280, 654.000], ["M9", 173.280, 660.000], ["M9", 173.280, 666.000], ["M9", 23.280, 694.000], ["M9", 23.280, 700.000], ["M9", 23.280, 706.000], ["M9", 53.280, 694.000], ["M9", 53.280, 700.000], ["M9", 53.280, 706.000], ["M9", 98.280, 694.000], ["M9", 98.280, 700.000], ["M9", 98.280, 706.000], ["M9", 143.280, 694.000], ["M9", 143.280, 700.000], ["M9", 143.280, 706.000], ["M9", 173.280, 694.000], ["M9", 173.280, 700.000], ["M9", 173.280, 706.000], ["M9", 23.280, 734.000], ["M9", 23.280, 740.000], ["M9", 23.280, 746.000], ["M9", 53.280, 734.000], ["M9", 53.280, 740.000], ["M9", 53.280, 746.000], ["M9", 98.280, 734.000], ["M9", 98.280, 740.000], ["M9", 98.280, 746.000], ["M9", 143.280, 734.000], ["M9", 143.280, 740.000], ["M9", 143.280, 746.000], ["M9", 173.280, 734.000], ["M9", 173.280, 740.000], ["M9", 173.280, 746.000]]
-sources.VSS = [["M9", 35.080, 14.000], ["M9", 35.080, 20.000], ["M9", 35.080, 26.000], ["M9", 80.080, 14.000], ["M9", 80.080, 20.000], ["M9", 80.080, 26.000], ["M9", 125.080, 14.000], ["M9", 125.080, 20.000], ["M9", 125.080, 26.000], ["M9", 155.080, 14.000], ["M9", 155.080, 20.000], ["M9", 155.080, 26.000], ["M9", 35.080, 54.000], ["M9", 35.080, 60.000], ["M9", 35.080, 66.000], ["M9", 80.080, 54.000], ["M9", 80.080, 60.000], ["M9", 80.080, 66.000], ["M9", 125.080, 54.000], ["M9", 125.080, 60.000], ["M9", 125.080, 66.000], ["M9", 155.080, 54.000], ["M9", 155.080, 60.000], ["M9", 155.080, 66.000], ["M9", 35.080, 94.000], ["M9", 35.080, 100.000], ["M9", 35.080, 106.000], ["M9", 80.080, 94.000], ["M9", 80.080, 100.000], ["M9", 80.080, 106.000], ["M9", 125.080, 94.000], ["M9", 125.080, 100.000], ["M9", 125.080, 106.000], ["M9", 155.080, 94.000], ["M9", 155.080, 100.000], ["M9", 155.080, 106.000], ["M9", 35.080, 134.000], ["M9", 35.080, 140.000], ["M9", 35.080, 146.000], ["M9", 80.080, 134.000], ["M9", 80.080, 140.000], ["M9", 80.080, 146.000], ["M9", 125.080, 134.000], ["M9", 125.080, 140.000], ["M9", 125.080, 146.000], ["M9", 155.080, 134.000], ["M9", 155.080, 140.000], ["M9", 155.080, 146.000], ["M9", 35.080, 174.000], ["M9", 35.080, 180.000], ["M9", 35.080, 186.000], ["M9", 80.080, 174.000], ["M9", 80.080, 180.000], ["M9", 80.080, 186.000], ["M9", 125.080, 174.000], ["M9", 125.080, 180.000], ["M9", 125.080, 186.000], ["M9", 155.080, 174.000], ["M9", 155.080, 180.000], ["M9", 155.080, 186.000], ["M9", 35.080, 214.000], ["M9", 35.080, 220.000], ["M9", 35.080, 226.000], ["M9", 80.080, 214.000], ["M9", 80.080, 220.000], ["M9", 80.080, 226.000], ["M9", 125.080, 214.000], ["M9", 125.080, 220.000], ["M9", 125.080, 226.000], ["M9", 155.080, 214.000], ["M9", 155.080, 220.000], ["M9", 155.080, 226.000], ["M9", 35.080, 254.000], ["M9", 35.080, 260.000], ["M9", 35.080, 266.000], ["M9", 80.080, 254.000], ["M9", 80.080, 260.000], ["M9", 80.080, 266.000], ["M9", 125.080, 254.000], ["M9", 125.080, 260.000], ["M9", 125.080, 266.000], ["M9", 155.080, 254.000], ["M9", 155.080, 260.000], ["M9", 155.080, 266.000], ["M9", 35.080, 294.000], ["M9", 35.080, 300.000], ["M9", 35.080, 306.000], ["M9", 80.080, 294.000], ["M9", 80.080, 300.000], ["M9", 80.080, 306.000], ["M9", 125.080, 294.000], ["M9", 125.080, 300.000], ["M9", 125.080, 306.000], ["M9", 155.080, 294.000], ["M9", 155.080, 300.000], ["M9", 155.080, 306.000], ["M9", 35.080, 334.000], ["M9", 35.080, 340.000], ["M9", 35.080, 346.000], ["M9", 80.080, 334.000], ["M9", 80.080, 340.000], ["M9", 80.080, 346.000], ["M9", 125.080, 334.000], ["M9", 125.080, 340.000], ["M9", 125.080, 346.000], ["M9", 155.080, 334.000], ["M9", 155.080, 340.000], ["M9", 155.080, 346.000], ["M9", 35.080, 374.000], ["M9", 35.080, 380.000], ["M9", 35.080, 386.000], ["M9", 80.080, 374.000], ["M9", 80.080, 380.000], ["M9", 80.080, 386.000], ["M9", 125.080, 374.000], ["M9", 125.080, 380.000], ["M9", 125.080, 386.000], ["M9", 155.080, 374.000], ["M9", 155.080, 380.000], ["M9", 155.080, 386.000], ["M9", 35.080, 414.000], ["M9", 35.080, 420.000], ["M9", 35.080, 426.000], ["M9", 80.080, 414.000], ["M9", 80.080, 420.000], ["M9", 80.080, 426.000], ["M9", 125.080, 414.000], ["M9", 125.080, 420.000], ["M9", 125.080, 426.000], ["M9", 155.080, 414.000], ["M9", 155.080, 420.000], ["M9", 155.080, 426.000], ["M9", 35.080, 454.000], ["M9", 35.080, 460.000], ["M9", 35.080, 466.000], ["M9", 80.080, 454.000], ["M9", 80.080, 460.000], ["M9", 80.080, 466.000], ["M9", 125.080, 454.000], ["M9", 125.080, 460.000], ["M9", 125.080, 466.000], ["M9", 155.080, 454.000], ["M9", 155.080, 460.000], ["M9", 155.080, 466.000], ["M9", 35.080, 494.000], ["M9", 35.080, 500.000], ["M9", 35.080, 506.000], ["M9", 80.080, 494.000], ["M9", 80.080, 500.000], ["M9", 80.080, 506.000], ["M9", 125.080, 494.000], ["M9", 125.080, 500.000], ["M9", 125.080, 506.000], ["M9", 155.080, 494.000], ["M9", 155.080, 500.000], ["M9", 155.080, 506.000], ["M9", 35.080, 534.000], ["M9", 35.080, 540.000], ["M9", 35.080, 546.000], ["M9", 80.080, 534.000], ["M9", 80.080, 540.000], ["M9", 80.080, 546.000], ["M9", 125.080, 534.000], ["M9", 125.080, 540.000], ["M9", 125.080, 546.000], ["M9", 155.080, 534.000], ["M9", 155.080, 540.000], ["M9", 155.080, 546.000], ["M9", 35.080, 574.000], ["M9", 35.080, 580.000], ["M9", 35.080, 586.000], ["M9", 80.080, 574.000], ["M9", 80.080, 580.000], ["M9", 80.080, 586.000], ["M9", 125.080, 574.000], ["M9", 125.080, 580.000], ["M9", 125.080, 586.000], ["M9", 155.080, 574.000], ["M9", 155.080, 580.000], ["M9", 155.080, 586.000], ["M9", 35.080, 614.000], ["M9", 35.080, 620.000], ["M9", 35.080, 626.000], ["M9", 80.080, 614.000], ["M9", 80.080, 620.000], ["M9", 80.080, 626.000], ["M9", 125.080, 614.000], ["M9", 125.080, 620.000], ["M9", 125.080, 626.000], ["M9", 155.080, 614.000], ["M9", 155.080, 620.000], ["M9", 155.080, 626.000], ["M9", 35.080, 654.000], ["M9", 35.080, 660.000], ["M9", 35.080, 666.000], ["M9", 80.080, 654.000], ["M9", 80.080, 660.000], ["M9", 80.080, 666.000], ["M9", 125.080, 654.000], ["M9", 125.080, 660.000], ["M9", 125.080, 666.000], ["M9", 155.080, 654.000], ["M9", 155.080, 660.000], ["M9", 155.080, 666.000], ["M9", 35.080, 694.000], ["M9", 35.080, 700.000], ["M9", 35.080, 706.000], ["M9", 80.080, 694.000], ["M9", 80.080, 700.000], ["M9", 80.080, 706.000], ["M9", 125.080, 694.000], ["M9", 125.080, 700.000], ["M9", 125.080, 706.000], ["M9", 155.080, 694.000], ["M9", 155.080, 700.000], ["M9", 155.080, 706.000], ["M9", 35.080, 734.000], ["M9", 35.080, 740.000], ["M9", 35.080, 746.000], ["M9", 80.080, 734.000], ["M9", 80.080, 740.000], ["M9", 80.080, 746.000], ["M9", 125.080, 734.000], ["M9", 125.080, 740.000], ["M9", 125.080, 746.000], ["M9", 155.080, 734.000], ["M9", 155.080, 740.000], ["M9", 155.080, 746.000]]
+sources.VDD = [["M9", 24.080, 14.000], ["M9", 24.080, 20.000], ["M9", 24.080, 26.000], ["M9", 18.080, 14.000], ["M9", 18.080, 20.000], ["M9", 18.080, 26.000], ["M9", 66.080, 14.000], ["M9", 66.080, 20.000], ["M9", 66.080, 26.000], ["M9", 60.080, 14.000], ["M9", 60.080, 20.000], ["M9", 60.080, 26.000], ["M9", 54.080, 14.000], ["M9", 54.080, 20.000], ["M9", 54.080, 26.000], ["M9", 102.080, 14.000], ["M9", 102.080, 20.000], ["M9", 102.080, 26.000], ["M9", 96.080, 14.000], ["M9", 96.080, 20.000], ["M9", 96.080, 26.000], ["M9", 144.080, 14.000], ["M9", 144.080, 20.000], ["M9", 144.080, 26.000], ["M9", 138.080, 14.000], ["M9", 138.080, 20.000], ["M9", 138.080, 26.000], ["M9", 186.080, 14.000], ["M9", 186.080, 20.000], ["M9", 186.080, 26.000], ["M9", 180.080, 14.000], ["M9", 180.080, 20.000], ["M9", 180.080, 26.000], ["M9", 174.080, 14.000], ["M9", 174.080, 20.000], ["M9", 174.080, 26.000], ["M9", 24.080, 54.000], ["M9", 24.080, 60.000], ["M9", 24.080, 66.000], ["M9", 18.080, 54.000], ["M9", 18.080, 60.000], ["M9", 18.080, 66.000], ["M9", 66.080, 54.000], ["M9", 66.080, 60.000], ["M9", 66.080, 66.000], ["M9", 60.080, 54.000], ["M9", 60.080, 60.000], ["M9", 60.080, 66.000], ["M9", 54.080, 54.000], ["M9", 54.080, 60.000], ["M9", 54.080, 66.000], ["M9", 102.080, 54.000], ["M9", 102.080, 60.000], ["M9", 102.080, 66.000], ["M9", 96.080, 54.000], ["M9", 96.080, 60.000], ["M9", 96.080, 66.000], ["M9", 144.080, 54.000], ["M9", 144.080, 60.000], ["M9", 144.080, 66.000], ["M9", 138.080, 54.000], ["M9", 138.080, 60.000], ["M9", 138.080, 66.000], ["M9", 186.080, 54.000], ["M9", 186.080, 60.000], ["M9", 186.080, 66.000], ["M9", 180.080, 54.000], ["M9", 180.080, 60.000], ["M9", 180.080, 66.000], ["M9", 174.080, 54.000], ["M9", 174.080, 60.000], ["M9", 174.080, 66.000], ["M9", 24.080, 94.000], ["M9", 24.080, 100.000], ["M9", 24.080, 106.000], ["M9", 18.080, 94.000], ["M9", 18.080, 100.000], ["M9", 18.080, 106.000], ["M9", 66.080, 94.000], ["M9", 66.080, 100.000], ["M9", 66.080, 106.000], ["M9", 60.080, 94.000], ["M9", 60.080, 100.000], ["M9", 60.080, 106.000], ["M9", 54.080, 94.000], ["M9", 54.080, 100.000], ["M9", 54.080, 106.000], ["M9", 102.080, 94.000], ["M9", 102.080, 100.000], ["M9", 102.080, 106.000], ["M9", 96.080, 94.000], ["M9", 96.080, 100.000], ["M9", 96.080, 106.000], ["M9", 144.080, 94.000], ["M9", 144.080, 100.000], ["M9", 144.080, 106.000], ["M9", 138.080, 94.000], ["M9", 138.080, 100.000], ["M9", 138.080, 106.000], ["M9", 186.080, 94.000], ["M9", 186.080, 100.000], ["M9", 186.080, 106.000], ["M9", 180.080, 94.000], ["M9", 180.080, 100.000], ["M9", 180.080, 106.000], ["M9", 174.080, 94.000], ["M9", 174.080, 100.000], ["M9", 174.080, 106.000], ["M9", 24.080, 134.000], ["M9", 24.080, 140.000], ["M9", 24.080, 146.000], ["M9", 18.080, 134.000], ["M9", 18.080, 140.000], ["M9", 18.080, 146.000], ["M9", 66.080, 134.000], ["M9", 66.080, 140.000], ["M9", 66.080, 146.000], ["M9", 60.080, 134.000], ["M9", 60.080, 140.000], ["M9", 60.080, 146.000], ["M9", 54.080, 134.000], ["M9", 54.080, 140.000], ["M9", 54.080, 146.000], ["M9", 102.080, 134.000], ["M9", 102.080, 140.000], ["M9", 102.080, 146.000], ["M9", 96.080, 134.000], ["M9", 96.080, 140.000], ["M9", 96.080, 146.000], ["M9", 144.080, 134.000], ["M9", 144.080, 140.000], ["M9", 144.080, 146.000], ["M9", 138.080, 134.000], ["M9", 138.080, 140.000], ["M9", 138.080, 146.000], ["M9", 186.080, 134.000], ["M9", 186.080, 140.000], ["M9", 186.080, 146.000], ["M9", 180.080, 134.000], ["M9", 180.080, 140.000], ["M9", 180.080, 146.000], ["M9", 174.080, 134.000], ["M9", 174.080, 140.000], ["M9", 174.080, 146.000], ["M9", 24.080, 174.000], ["M9", 24.080, 180.000], ["M9", 24.080, 186.000], ["M9", 18.080, 174.000], ["M9", 18.080, 180.000], ["M9", 18.080, 186.000], ["M9", 66.080, 174.000], ["M9", 66.080, 180.000], ["M9", 66.080, 186.000], ["M9", 60.080, 174.000], ["M9", 60.080, 180.000], ["M9", 60.080, 186.000], ["M9", 54.080, 174.000], ["M9", 54.080, 180.000], ["M9", 54.080, 186.000], ["M9", 102.080, 174.000], ["M9", 102.080, 180.000], ["M9", 102.080, 186.000], ["M9", 96.080, 174.000], ["M9", 96.080, 180.000], ["M9", 96.080, 186.000], ["M9", 144.080, 174.000], ["M9", 144.080, 180.000], ["M9", 144.080, 186.000], ["M9", 138.080, 174.000], ["M9", 138.080, 180.000], ["M9", 138.080, 186.000], ["M9", 186.080, 174.000], ["M9", 186.080, 180.000], ["M9", 186.080, 186.000], ["M9", 180.080, 174.000], ["M9", 180.080, 180.000], ["M9", 180.080, 186.000], ["M9", 174.080, 174.000], ["M9", 174.080, 180.000], ["M9", 174.080, 186.000], ["M9", 24.080, 214.000], ["M9", 24.080, 220.000], ["M9", 24.080, 226.000], ["M9", 18.080, 214.000], ["M9", 18.080, 220.000], ["M9", 18.080, 226.000], ["M9", 66.080, 214.000], ["M9", 66.080, 220.000], ["M9", 66.080, 226.000], ["M9", 60.080, 214.000], ["M9", 60.080, 220.000], ["M9", 60.080, 226.000], ["M9", 54.080, 214.000], ["M9", 54.080, 220.000], ["M9", 54.080, 226.000], ["M9", 102.080, 214.000], ["M9", 102.080, 220.000], ["M9", 102.080, 226.000], ["M9", 96.080, 214.000], ["M9", 96.080, 220.000], ["M9", 96.080, 226.000], ["M9", 144.080, 214.000], ["M9", 144.080, 220.000], ["M9", 144.080, 226.000], ["M9", 138.080, 214.000], ["M9", 138.080, 220.000], ["M9", 138.080, 226.000], ["M9", 186.080, 214.000], ["M9", 186.080, 220.000], ["M9", 186.080, 226.000], ["M9", 180.080, 214.000], ["M9", 180.080, 220.000], ["M9", 180.080, 226.000], ["M9", 174.080, 214.000], ["M9", 174.080, 220.000], ["M9", 174.080, 226.000], ["M9", 24.080, 254.000], ["M9", 24.080, 260.000], ["M9", 24.080, 266.000], ["M9", 18.080, 254.000], ["M9", 18.080, 260.000], ["M9", 18.080, 266.000], ["M9", 66.080, 254.000], ["M9", 66.080, 260.000], ["M9", 66.080, 266.000], ["M9", 60.080, 254.000], ["M9", 60.080, 260.000], ["M9", 60.080, 266.000], ["M9", 54.080, 254.000], ["M9", 54.080, 260.000], ["M9", 54.080, 266.000], ["M9", 102.080, 254.000], ["M9", 102.080, 260.000], ["M9", 102.080, 266.000], ["M9", 96.080, 254.000], ["M9", 96.080, 260.000], ["M9", 96.080, 266.000], ["M9", 144.080, 254.000], ["M9", 144.080, 260.000], ["M9", 144.080, 266.000], ["M9", 138.080, 254.000], ["M9", 138.080, 260.000], ["M9", 138.080, 266.000], ["M9", 186.080, 254.000], ["M9", 186.080, 260.000], ["M9", 186.080, 266.000], ["M9", 180.080, 254.000], ["M9", 180.080, 260.000], ["M9", 180.080, 266.000], ["M9", 174.080, 254.000], ["M9", 174.080, 260.000], ["M9", 174.080, 266.000], ["M9", 24.080, 294.000], ["M9", 24.080, 300.000], ["M9", 24.080, 306.000], ["M9", 18.080, 294.000], ["M9", 18.080, 300.000], ["M9", 18.080, 306.000], ["M9", 66.080, 294.000], ["M9", 66.080, 300.000], ["M9", 66.080, 306.000], ["M9", 60.080, 294.000], ["M9", 60.080, 300.000], ["M9", 60.080, 306.000], ["M9", 54.080, 294.000], ["M9", 54.080, 300.000], ["M9", 54.080, 306.000], ["M9", 102.080, 294.000], ["M9", 102.080, 300.000], ["M9", 102.080, 306.000], ["M9", 96.080, 294.000], ["M9", 96.080, 300.000], ["M9", 96.080, 306.000], ["M9", 144.080, 294.000], ["M9", 144.080, 300.000], ["M9", 144.080, 306.000], ["M9", 138.080, 294.000], ["M9", 138.080, 300.000], ["M9", 138.080, 306.000], ["M9", 186.080, 294.000], ["M9", 186.080, 300.000], ["M9", 186.080, 306.000], ["M9", 180.080, 294.000], ["M9", 180.080, 300.000], ["M9", 180.080, 306.000], ["M9", 174.080, 294.000], ["M9", 174.080, 300.000], ["M9", 174.080, 306.000], ["M9", 24.080, 334.000], ["M9", 24.080, 340.000], ["M9", 24.080, 346.000], ["M9", 18.080, 334.000], ["M9", 18.080, 340.000], ["M9", 18.080, 346.000], ["M9", 66.080, 334.000], ["M9", 66.080, 340.000], ["M9", 66.080, 346.000], ["M9", 60.080, 334.000], ["M9", 60.080, 340.000], ["M9", 60.080, 346.000], ["M9", 54.080, 334.000], ["M9", 54.080, 340.000], ["M9", 54.080, 346.000], ["M9", 102.080, 334.000], ["M9", 102.080, 340.000], ["M9", 102.080, 346.000], ["M9", 96.080, 334.000], ["M9", 96.080, 340.000], ["M9", 96.080, 346.000], ["M9", 144.080, 334.000], ["M9", 144.080, 340.000], ["M9", 144.080, 346.000], ["M9", 138.080, 334.000], ["M9", 138.080, 340.000], ["M9", 138.080, 346.000], ["M9", 186.080, 334.000], ["M9", 186.080, 340.000], ["M9", 186.080, 346.000], ["M9", 180.080, 334.000], ["M9", 180.080, 340.000], ["M9", 180.080, 346.000], ["M9", 174.080, 334.000], ["M9", 174.080, 340.000], ["M9", 174.080, 346.000], ["M9", 24.080, 374.000], ["M9", 24.080, 380.000], ["M9", 24.080, 386.000], ["M9", 18.080, 374.000], ["M9", 18.080, 380.000], ["M9", 18.080, 386.000], ["M9", 66.080, 374.000], ["M9", 66.080, 380.000], ["M9", 66.080, 386.000], ["M9", 60.080, 374.000], ["M9", 60.080, 380.000], ["M9", 60.080, 386.000], ["M9", 54.080, 374.000], ["M9", 54.080, 380.000], ["M9", 54.080, 386.000], ["M9", 102.080, 374.000], ["M9", 102.080, 380.000], ["M9", 102.080, 386.000], ["M9", 96.080, 374.000], ["M9", 96.080, 380.000], ["M9", 96.080, 386.000], ["M9", 144.080, 374.000], ["M9", 144.080, 380.000], ["M9", 144.080, 386.000], ["M9", 138.080, 374.000], ["M9", 138.080, 380.000], ["M9", 138.080, 386.000], ["M9", 186.080, 374.000], ["M9", 186.080, 380.000], ["M9", 186.080, 386.000], ["M9", 180.080, 374.000], ["M9", 180.080, 380.000], ["M9", 180.080, 386.000], ["M9", 174.080, 374.000], ["M9", 174.080, 380.000], ["M9", 174.080, 386.000], ["M9", 24.080, 414.000], ["M9", 24.080, 420.000], ["M9", 24.080, 426.000], ["M9", 18.080, 414.000], ["M9", 18.080, 420.000], ["M9", 18.080, 426.000], ["M9", 66.080, 414.000], ["M9", 66.080, 420.000], ["M9", 66.080, 426.000], ["M9", 60.080, 414.000], ["M9", 60.080, 420.000], ["M9", 60.080, 426.000], ["M9", 54.080, 414.000], ["M9", 54.080, 420.000], ["M9", 54.080, 426.000], ["M9", 102.080, 414.000], ["M9", 102.080, 420.000], ["M9", 102.080, 426.000], ["M9", 96.080, 414.000], ["M9", 96.080, 420.000], ["M9", 96.080, 426.000], ["M9", 144.080, 414.000], ["M9", 144.080, 420.000], ["M9", 144.080, 426.000], ["M9", 138.080, 414.000], ["M9", 138.080, 420.000], ["M9", 138.080, 426.000], ["M9", 186.080, 414.000], ["M9", 186.080, 420.000], ["M9", 186.080, 426.000], ["M9", 180.080, 414.000], ["M9", 180.080, 420.000], ["M9", 180.080, 426.000], ["M9", 174.080, 414.000], ["M9", 174.080, 420.000], ["M9", 174.080, 426.000], ["M9", 24.080, 454.000], ["M9", 24.080, 460.000], ["M9", 24.080, 466.000], ["M9", 18.080, 454.000], ["M9", 18.080, 460.000], ["M9", 18.080, 466.000], ["M9", 66.080, 454.000], ["M9", 66.080, 460.000], ["M9", 66.080, 466.000], ["M9", 60.080, 454.000], ["M9", 60.080, 460.000], ["M9", 60.080, 466.000], ["M9", 54.080, 454.000], ["M9", 54.080, 460.000], ["M9", 54.080, 466.000], ["M9", 102.080, 454.000], ["M9", 102.080, 460.000], ["M9", 102.080, 466.000], ["M9", 96.080, 454.000], ["M9", 96.080, 460.000], ["M9", 96.080, 466.000], ["M9", 144.080, 454.000], ["M9", 144.080, 460.000], ["M9", 144.080, 466.000], ["M9", 138.080, 454.000], ["M9", 138.080, 460.000], ["M9", 138.080, 466.000], ["M9", 186.080, 454.000], ["M9", 186.080, 460.000], ["M9", 186.080, 466.000], ["M9", 180.080, 454.000], ["M9", 180.080, 460.000], ["M9", 180.080, 466.000], ["M9", 174.080, 454.000], ["M9", 174.080, 460.000], ["M9", 174.080, 466.000], ["M9", 24.080, 494.000], ["M9", 24.080, 500.000], ["M9", 24.080, 506.000], ["M9", 18.080, 494.000], ["M9", 18.080, 500.000], ["M9", 18.080, 506.000], ["M9", 66.080, 494.000], ["M9", 66.080, 500.000], ["M9", 66.080, 506.000], ["M9", 60.080, 494.000], ["M9", 60.080, 500.000], ["M9", 60.080, 506.000], ["M9", 54.080, 494.000], ["M9", 54.080, 500.000], ["M9", 54.080, 506.000], ["M9", 102.080, 494.000], ["M9", 102.080, 500.000], ["M9", 102.080, 506.000], ["M9", 96.080, 494.000], ["M9", 96.080, 500.000], ["M9", 96.080, 506.000], ["M9", 144.080, 494.000], ["M9", 144.080, 500.000], ["M9", 144.080, 506.000], ["M9", 138.080, 494.000], ["M9", 138.080, 500.000], ["M9", 138.080, 506.000], ["M9", 186.080, 494.000], ["M9", 186.080, 500.000], ["M9", 186.080, 506.000], ["M9", 180.080, 494.000], ["M9", 180.080, 500.000], ["M9", 180.080, 506.000], ["M9", 174.080, 494.000], ["M9", 174.080, 500.000], ["M9", 174.080, 506.000], ["M9", 24.080, 534.000], ["M9", 24.080, 540.000], ["M9", 24.080, 546.000], ["M9", 18.080, 534.000], ["M9", 18.080, 540.000], ["M9", 18.080, 546.000], ["M9", 66.080, 534.000], ["M9", 66.080, 540.000], ["M9", 66.080, 546.000], ["M9", 60.080, 534.000], ["M9", 60.080, 540.000], ["M9", 60.080, 546.000], ["M9", 54.080, 534.000], ["M9", 54.080, 540.000], ["M9", 54.080, 546.000], ["M9", 102.080, 534.000], ["M9", 102.080, 540.000], ["M9", 102.080, 546.000], ["M9", 96.080, 534.000], ["M9", 96.080, 540.000], ["M9", 96.080, 546.000], ["M9", 144.080, 534.000], ["M9", 144.080, 540.000], ["M9", 144.080, 546.000], ["M9", 138.080, 534.000], ["M9", 138.080, 540.000], ["M9", 138.080, 546.000], ["M9", 186.080, 534.000], ["M9", 186.080, 540.000], ["M9", 186.080, 546.000], ["M9", 180.080, 534.000], ["M9", 180.080, 540.000], ["M9", 180.080, 546.000], ["M9", 174.080, 534.000], ["M9", 174.080, 540.000], ["M9", 174.080, 546.000], ["M9", 24.080, 574.000], ["M9", 24.080, 580.000], ["M9", 24.080, 586.000], ["M9", 18.080, 574.000], ["M9", 18.080, 580.000], ["M9", 18.080, 586.000], ["M9", 66.080, 574.000], ["M9", 66.080, 580.000], ["M9", 66.080, 586.000], ["M9", 60.080, 574.000], ["M9", 60.080, 580.000], ["M9", 60.080, 586.000], ["M9", 54.080, 574.000], ["M9", 54.080, 580.000], ["M9", 54.080, 586.000], ["M9", 102.080, 574.000], ["M9", 102.080, 580.000], ["M9", 102.080, 586.000], ["M9", 96.080, 574.000], ["M9", 96.080, 580.000], ["M9", 96.080, 586.000], ["M9", 144.080, 574.000], ["M9", 144.080, 580.000], ["M9", 144.080, 586.000], ["M9", 138.080, 574.000], ["M9", 138.080, 580.000], ["M9", 138.080, 586.000], ["M9", 186.080, 574.000], ["M9", 186.080, 580.000], ["M9", 186.080, 586.000], ["M9", 180.080, 574.000], ["M9", 180.080, 580.000], ["M9", 180.080, 586.000], ["M9", 174.080, 574.000], ["M9", 174.080, 580.000], ["M9", 174.080, 586.000], ["M9", 24.080, 614.000], ["M9", 24.080, 620.000], ["M9", 24.080, 626.000], ["M9", 18.080, 614.000], ["M9", 18.080, 620.000], ["M9", 18.080, 626.000], ["M9", 66.080, 614.000], ["M9", 66.080, 620.000], ["M9", 66.080, 626.000], ["M9", 60.080, 614.000], ["M9", 60.080, 620.000], ["M9", 60.080, 626.000], ["M9", 54.080, 614.000], ["M9", 54.080, 620.000], ["M9", 54.080, 626.000], ["M9", 102.080, 614.000], ["M9", 102.080, 620.000], ["M9", 102.080, 626.000], ["M9", 96.080, 614.000], ["M9", 96.080, 620.000], ["M9", 96.080, 626.000], ["M9", 144.080, 614.000], ["M9", 144.080, 620.000], ["M9", 144.080, 626.000], ["M9", 138.080, 614.000], ["M9", 138.080, 620.000], ["M9", 138.080, 626.000], ["M9", 186.080, 614.000], ["M9", 186.080, 620.000], ["M9", 186.080, 626.000], ["M9", 180.080, 614.000], ["M9", 180.080, 620.000], ["M9", 180.080, 626.000], ["M9", 174.080, 614.000], ["M9", 174.080, 620.000], ["M9", 174.080, 626.000], ["M9", 24.080, 654.000], ["M9", 24.080, 660.000], ["M9", 24.080, 666.000], ["M9", 18.080, 654.000], ["M9", 18.080, 660.000], ["M9", 18.080, 666.000], ["M9", 66.080, 654.000], ["M9", 66.080, 660.000], ["M9", 66.080, 666.000], ["M9", 60.080, 654.000], ["M9", 60.080, 660.000], ["M9", 60.080, 666.000], ["M9", 54.080, 654.000], ["M9", 54.080, 660.000], ["M9", 54.080, 666.000], ["M9", 102.080, 654.000], ["M9", 102.080, 660.000], ["M9", 102.080, 666.000], ["M9", 96.080, 654.000], ["M9", 96.080, 660.000], ["M9", 96.080, 666.000], ["M9", 144.080, 654.000], ["M9", 144.080, 660.000], ["M9", 144.080, 666.000], ["M9", 138.080, 654.000], ["M9", 138.080, 660.000], ["M9", 138.080, 666.000], ["M9", 186.080, 654.000], ["M9", 186.080, 660.000], ["M9", 186.080, 666.000], ["M9", 180.080, 654.000], ["M9", 180.080, 660.000], ["M9", 180.080, 666.000], ["M9", 174.080, 654.000], ["M9", 174.080, 660.000], ["M9", 174.080, 666.000], ["M9", 24.080, 694.000], ["M9", 24.080, 700.000], ["M9", 24.080, 706.000], ["M9", 18.080, 694.000], ["M9", 18.080, 700.000], ["M9", 18.080, 706.000], ["M9", 66.080, 694.000], ["M9", 66.080, 700.000], ["M9", 66.080, 706.000], ["M9", 60.080, 694.000], ["M9", 60.080, 700.000], ["M9", 60.080, 706.000], ["M9", 54.080, 694.000], ["M9", 54.080, 700.000], ["M9", 54.080, 706.000], ["M9", 102.080, 694.000], ["M9", 102.080, 700.000], ["M9", 102.080, 706.000], ["M9", 96.080, 694.000], ["M9", 96.080, 700.000], ["M9", 96.080, 706.000], ["M9", 144.080, 694.000], ["M9", 144.080, 700.000], ["M9", 144.080, 706.000], ["M9", 138.080, 694.000], ["M9", 138.080, 700.000], ["M9", 138.080, 706.000], ["M9", 186.080, 694.000], ["M9", 186.080, 700.000], ["M9", 186.080, 706.000], ["M9", 180.080, 694.000], ["M9", 180.080, 700.000], ["M9", 180.080, 706.000], ["M9", 174.080, 694.000], ["M9", 174.080, 700.000], ["M9", 174.080, 706.000], ["M9", 24.080, 734.000], ["M9", 24.080, 740.000], ["M9", 24.080, 746.000], ["M9", 18.080, 734.000], ["M9", 18.080, 740.000], ["M9", 18.080, 746.000], ["M9", 66.080, 734.000], ["M9", 66.080, 740.000], ["M9", 66.080, 746.000], ["M9", 60.080, 734.000], ["M9", 60.080, 740.000], ["M9", 60.080, 746.000], ["M9", 54.080, 734.000], ["M9", 54.080, 740.000], ["M9", 54.080, 746.000], ["M9", 102.080, 734.000], ["M9", 102.080, 740.000], ["M9", 102.080, 746.000], ["M9", 96.080, 734.000], ["M9", 96.080, 740.000], ["M9", 96.080, 746.000], ["M9", 144.080, 734.000], ["M9", 144.080, 740.000], ["M9", 144.080, 746.000], ["M9", 138.080, 734.000], ["M9", 138.080, 740.000], ["M9", 138.080, 746.000], ["M9", 186.080, 734.000], ["M9", 186.080, 740.000], ["M9", 186.080, 746.000], ["M9", 180.080, 734.000], ["M9", 180.080, 740.000], ["M9", 180.080, 746.000], ["M9", 174.080, 734.000], ["M9", 174.080, 740.000], ["M9", 174.080, 746.000]]
+sources.VSS = [["M9", 45.080, 14.000], ["M9", 45.080, 20.000], ["M9", 45.080, 26.000], ["M9", 39.080, 14.000], ["M9", 39.080, 20.000], ["M9", 39.080, 26.000], ["M9", 33.080, 14.000], ["M9", 33.080, 20.000], ["M9", 33.080, 26.000], ["M9", 87.080, 14.000], ["M9", 87.080, 20.000], ["M9", 87.080, 26.000], ["M9", 81.080, 14.000], ["M9", 81.080, 20.000], ["M9", 81.080, 26.000], ["M9", 75.080, 14.000], ["M9", 75.080, 20.000], ["M9", 75.080, 26.000], ["M9", 123.080, 14.000], ["M9", 123.080, 20.000], ["M9", 123.080, 26.000], ["M9", 117.080, 14.000], ["M9", 117.080, 20.000], ["M9", 117.080, 26.000], ["M9", 165.080, 14.000], ["M9", 165.080, 20.000], ["M9", 165.080, 26.000], ["M9", 159.080, 14.000], ["M9", 159.080, 20.000], ["M9", 159.080, 26.000], ["M9", 153.080, 14.000], ["M9", 153.080, 20.000], ["M9", 153.080, 26.000], ["M9", 45.080, 54.000], ["M9", 45.080, 60.000], ["M9", 45.080, 66.000], ["M9", 39.080, 54.000], ["M9", 39.080, 60.000], ["M9", 39.080, 66.000], ["M9", 33.080, 54.000], ["M9", 33.080, 60.000], ["M9", 33.080, 66.000], ["M9", 87.080, 54.000], ["M9", 87.080, 60.000], ["M9", 87.080, 66.000], ["M9", 81.080, 54.000], ["M9", 81.080, 60.000], ["M9", 81.080, 66.000], ["M9", 75.080, 54.000], ["M9", 75.080, 60.000], ["M9", 75.080, 66.000], ["M9", 123.080, 54.000], ["M9", 123.080, 60.000], ["M9", 123.080, 66.000], ["M9", 117.080, 54.000], ["M9", 117.080, 60.000], ["M9", 117.080, 66.000], ["M9", 165.080, 54.000], ["M9", 165.080, 60.000], ["M9", 165.080, 66.000], ["M9", 159.080, 54.000], ["M9", 159.080, 60.000], ["M9", 159.080, 66.000], ["M9", 153.080, 54.000], ["M9", 153.080, 60.000], ["M9", 153.080, 66.000], ["M9", 45.080, 94.000], ["M9", 45.080, 100.000], ["M9", 45.080, 106.000], ["M9", 39.080, 94.000], ["M9", 39.080, 100.000], ["M9", 39.080, 106.000], ["M9", 33.080, 94.000], ["M9", 33.080, 100.000], ["M9", 33.080, 106.000], ["M9", 87.080, 94.000], ["M9", 87.080, 100.000], ["M9", 87.080, 106.000], ["M9", 81.080, 94.000], ["M9", 81.080, 100.000], ["M9", 81.080, 106.000], ["M9", 75.080, 94.000], ["M9", 75.080, 100.000], ["M9", 75.080, 106.000], ["M9", 123.080, 94.000], ["M9", 123.080, 100.000], ["M9", 123.080, 106.000], ["M9", 117.080, 94.000], ["M9", 117.080, 100.000], ["M9", 117.080, 106.000], ["M9", 165.080, 94.000], ["M9", 165.080, 100.000], ["M9", 165.080, 106.000], ["M9", 159.080, 94.000], ["M9", 159.080, 100.000], ["M9", 159.080, 106.000], ["M9", 153.080, 94.000], ["M9", 153.080, 100.000], ["M9", 153.080, 106.000], ["M9", 45.080, 134.000], ["M9", 45.080, 140.000], ["M9", 45.080, 146.000], ["M9", 39.080, 134.000], ["M9", 39.080, 140.000], ["M9", 39.080, 146.000], ["M9", 33.080, 134.000], ["M9", 33.080, 140.000], ["M9", 33.080, 146.000], ["M9", 87.080, 134.000], ["M9", 87.080, 140.000], ["M9", 87.080, 146.000], ["M9", 81.080, 134.000], ["M9", 81.080, 140.000], ["M9", 81.080, 146.000], ["M9", 75.080, 134.000], ["M9", 75.080, 140.000], ["M9", 75.080, 146.000], ["M9", 123.080, 134.000], ["M9", 123.080, 140.000], ["M9", 123.080, 146.000], ["M9", 117.080, 134.000], ["M9", 117.080, 140.000], ["M9", 117.080, 146.000], ["M9", 165.080, 134.000], ["M9", 165.080, 140.000], ["M9", 165.080, 146.000], ["M9", 159.080, 134.000], ["M9", 159.080, 140.000], ["M9", 159.080, 146.000], ["M9", 153.080, 134.000], ["M9", 153.080, 140.000], ["M9", 153.080, 146.000], ["M9", 45.080, 174.000], ["M9", 45.080, 180.000], ["M9", 45.080, 186.000], ["M9", 39.080, 174.000], ["M9", 39.080, 180.000], ["M9", 39.080, 186.000], ["M9", 33.080, 174.000], ["M9", 33.080, 180.000], ["M9", 33.080, 186.000], ["M9", 87.080, 174.000], ["M9", 87.080, 180.000], ["M9", 87.080, 186.000], ["M9", 81.080, 174.000], ["M9", 81.080, 180.000], ["M9", 81.080, 186.000], ["M9", 75.080, 174.000], ["M9", 75.080, 180.000], ["M9", 75.080, 186.000], ["M9", 123.080, 174.000], ["M9", 123.080, 180.000], ["M9", 123.080, 186.000], ["M9", 117.080, 174.000], ["M9", 117.080, 180.000], ["M9", 117.080, 186.000], ["M9", 165.080, 174.000], ["M9", 165.080, 180.000], ["M9", 165.080, 186.000], ["M9", 159.080, 174.000], ["M9", 159.080, 180.000], ["M9", 159.080, 186.000], ["M9", 153.080, 174.000], ["M9", 153.080, 180.000], ["M9", 153.080, 186.000], ["M9", 45.080, 214.000], ["M9", 45.080, 220.000], ["M9", 45.080, 226.000], ["M9", 39.080, 214.000], ["M9", 39.080, 220.000], ["M9", 39.080, 226.000], ["M9", 33.080, 214.000], ["M9", 33.080, 220.000], ["M9", 33.080, 226.000], ["M9", 87.080, 214.000], ["M9", 87.080, 220.000], ["M9", 87.080, 226.000], ["M9", 81.080, 214.000], ["M9", 81.080, 220.000], ["M9", 81.080, 226.000], ["M9", 75.080, 214.000], ["M9", 75.080, 220.000], ["M9", 75.080, 226.000], ["M9", 123.080, 214.000], ["M9", 123.080, 220.000], ["M9", 123.080, 226.000], ["M9", 117.080, 214.000], ["M9", 117.080, 220.000], ["M9", 117.080, 226.000], ["M9", 165.080, 214.000], ["M9", 165.080, 220.000], ["M9", 165.080, 226.000], ["M9", 159.080, 214.000], ["M9", 159.080, 220.000], ["M9", 159.080, 226.000], ["M9", 153.080, 214.000], ["M9", 153.080, 220.000], ["M9", 153.080, 226.000], ["M9", 45.080, 254.000], ["M9", 45.080, 260.000], ["M9", 45.080, 266.000], ["M9", 39.080, 254.000], ["M9", 39.080, 260.000], ["M9", 39.080, 266.000], ["M9", 33.080, 254.000], ["M9", 33.080, 260.000], ["M9", 33.080, 266.000], ["M9", 87.080, 254.000], ["M9", 87.080, 260.000], ["M9", 87.080, 266.000], ["M9", 81.080, 254.000], ["M9", 81.080, 260.000], ["M9", 81.080, 266.000], ["M9", 75.080, 254.000], ["M9", 75.080, 260.000], ["M9", 75.080, 266.000], ["M9", 123.080, 254.000], ["M9", 123.080, 260.000], ["M9", 123.080, 266.000], ["M9", 117.080, 254.000], ["M9", 117.080, 260.000], ["M9", 117.080, 266.000], ["M9", 165.080, 254.000], ["M9", 165.080, 260.000], ["M9", 165.080, 266.000], ["M9", 159.080, 254.000], ["M9", 159.080, 260.000], ["M9", 159.080, 266.000], ["M9", 153.080, 254.000], ["M9", 153.080, 260.000], ["M9", 153.080, 266.000], ["M9", 45.080, 294.000], ["M9", 45.080, 300.000], ["M9", 45.080, 306.000], ["M9", 39.080, 294.000], ["M9", 39.080, 300.000], ["M9", 39.080, 306.000], ["M9", 33.080, 294.000], ["M9", 33.080, 300.000], ["M9", 33.080, 306.000], ["M9", 87.080, 294.000], ["M9", 87.080, 300.000], ["M9", 87.080, 306.000], ["M9", 81.080, 294.000], ["M9", 81.080, 300.000], ["M9", 81.080, 306.000], ["M9", 75.080, 294.000], ["M9", 75.080, 300.000], ["M9", 75.080, 306.000], ["M9", 123.080, 294.000], ["M9", 123.080, 300.000], ["M9", 123.080, 306.000], ["M9", 117.080, 294.000], ["M9", 117.080, 300.000], ["M9", 117.080, 306.000], ["M9", 165.080, 294.000], ["M9", 165.080, 300.000], ["M9", 165.080, 306.000], ["M9", 159.080, 294.000], ["M9", 159.080, 300.000], ["M9", 159.080, 306.000], ["M9", 153.080, 294.000], ["M9", 153.080, 300.000], ["M9", 153.080, 306.000], ["M9", 45.080, 334.000], ["M9", 45.080, 340.000], ["M9", 45.080, 346.000], ["M9", 39.080, 334.000], ["M9", 39.080, 340.000], ["M9", 39.080, 346.000], ["M9", 33.080, 334.000], ["M9", 33.080, 340.000], ["M9", 33.080, 346.000], ["M9", 87.080, 334.000], ["M9", 87.080, 340.000], ["M9", 87.080, 346.000], ["M9", 81.080, 334.000], ["M9", 81.080, 340.000], ["M9", 81.080, 346.000], ["M9", 75.080, 334.000], ["M9", 75.080, 340.000], ["M9", 75.080, 346.000], ["M9", 123.080, 334.000], ["M9", 123.080, 340.000], ["M9", 123.080, 346.000], ["M9", 117.080, 334.000], ["M9", 117.080, 340.000], ["M9", 117.080, 346.000], ["M9", 165.080, 334.000], ["M9", 165.080, 340.000], ["M9", 165.080, 346.000], ["M9", 159.080, 334.000], ["M9", 159.080, 340.000], ["M9", 159.080, 346.000], ["M9", 153.080, 334.000], ["M9", 153.080, 340.000], ["M9", 153.080, 346.000], ["M9", 45.080, 374.000], ["M9", 45.080, 380.000], ["M9", 45.080, 386.000], ["M9", 39.080, 374.000], ["M9", 39.080, 380.000], ["M9", 39.080, 386.000], ["M9", 33.080, 374.000], ["M9", 33.080, 380.000], ["M9", 33.080, 386.000], ["M9", 87.080, 374.000], ["M9", 87.080, 380.000], ["M9", 87.080, 386.000], ["M9", 81.080, 374.000], ["M9", 81.080, 380.000], ["M9", 81.080, 386.000], ["M9", 75.080, 374.000], ["M9", 75.080, 380.000], ["M9", 75.080, 386.000], ["M9", 123.080, 374.000], ["M9", 123.080, 380.000], ["M9", 123.080, 386.000], ["M9", 117.080, 374.000], ["M9", 117.080, 380.000], ["M9", 117.080, 386.000], ["M9", 165.080, 374.000], ["M9", 165.080, 380.000], ["M9", 165.080, 386.000], ["M9", 159.080, 374.000], ["M9", 159.080, 380.000], ["M9", 159.080, 386.000], ["M9", 153.080, 374.000], ["M9", 153.080, 380.000], ["M9", 153.080, 386.000], ["M9", 45.080, 414.000], ["M9", 45.080, 420.000], ["M9", 45.080, 426.000], ["M9", 39.080, 414.000], ["M9", 39.080, 420.000], ["M9", 39.080, 426.000], ["M9", 33.080, 414.000], ["M9", 33.080, 420.000], ["M9", 33.080, 426.000], ["M9", 87.080, 414.000], ["M9", 87.080, 420.000], ["M9", 87.080, 426.000], ["M9", 81.080, 414.000], ["M9", 81.080, 420.000], ["M9", 81.080, 426.000], ["M9", 75.080, 414.000], ["M9", 75.080, 420.000], ["M9", 75.080, 426.000], ["M9", 123.080, 414.000], ["M9", 123.080, 420.000], ["M9", 123.080, 426.000], ["M9", 117.080, 414.000], ["M9", 117.080, 420.000], ["M9", 117.080, 426.000], ["M9", 165.080, 414.000], ["M9", 165.080, 420.000], ["M9", 165.080, 426.000], ["M9", 159.080, 414.000], ["M9", 159.080, 420.000], ["M9", 159.080, 426.000], ["M9", 153.080, 414.000], ["M9", 153.080, 420.000], ["M9", 153.080, 426.000], ["M9", 45.080, 454.000], ["M9", 45.080, 460.000], ["M9", 45.080, 466.000], ["M9", 39.080, 454.000], ["M9", 39.080, 460.000], ["M9", 39.080, 466.000], ["M9", 33.080, 454.000], ["M9", 33.080, 460.000], ["M9", 33.080, 466.000], ["M9", 87.080, 454.000], ["M9", 87.080, 460.000], ["M9", 87.080, 466.000], ["M9", 81.080, 454.000], ["M9", 81.080, 460.000], ["M9", 81.080, 466.000], ["M9", 75.080, 454.000], ["M9", 75.080, 460.000], ["M9", 75.080, 466.000], ["M9", 123.080, 454.000], ["M9", 123.080, 460.000], ["M9", 123.080, 466.000], ["M9", 117.080, 454.000], ["M9", 117.080, 460.000], ["M9", 117.080, 466.000], ["M9", 165.080, 454.000], ["M9", 165.080, 460.000], ["M9", 165.080, 466.000], ["M9", 159.080, 454.000], ["M9", 159.080, 460.000], ["M9", 159.080, 466.000], ["M9", 153.080, 454.000], ["M9", 153.080, 460.000], ["M9", 153.080, 466.000], ["M9", 45.080, 494.000], ["M9", 45.080, 500.000], ["M9", 45.080, 506.000], ["M9", 39.080, 494.000], ["M9", 39.080, 500.000], ["M9", 39.080, 506.000], ["M9", 33.080, 494.000], ["M9", 33.080, 500.000], ["M9", 33.080, 506.000], ["M9", 87.080, 494.000], ["M9", 87.080, 500.000], ["M9", 87.080, 506.000], ["M9", 81.080, 494.000], ["M9", 81.080, 500.000], ["M9", 81.080, 506.000], ["M9", 75.080, 494.000], ["M9", 75.080, 500.000], ["M9", 75.080, 506.000], ["M9", 123.080, 494.000], ["M9", 123.080, 500.000], ["M9", 123.080, 506.000], ["M9", 117.080, 494.000], ["M9", 117.080, 500.000], ["M9", 117.080, 506.000], ["M9", 165.080, 494.000], ["M9", 165.080, 500.000], ["M9", 165.080, 506.000], ["M9", 159.080, 494.000], ["M9", 159.080, 500.000], ["M9", 159.080, 506.000], ["M9", 153.080, 494.000], ["M9", 153.080, 500.000], ["M9", 153.080, 506.000], ["M9", 45.080, 534.000], ["M9", 45.080, 540.000], ["M9", 45.080, 546.000], ["M9", 39.080, 534.000], ["M9", 39.080, 540.000], ["M9", 39.080, 546.000], ["M9", 33.080, 534.000], ["M9", 33.080, 540.000], ["M9", 33.080, 546.000], ["M9", 87.080, 534.000], ["M9", 87.080, 540.000], ["M9", 87.080, 546.000], ["M9", 81.080, 534.000], ["M9", 81.080, 540.000], ["M9", 81.080, 546.000], ["M9", 75.080, 534.000], ["M9", 75.080, 540.000], ["M9", 75.080, 546.000], ["M9", 123.080, 534.000], ["M9", 123.080, 540.000], ["M9", 123.080, 546.000], ["M9", 117.080, 534.000], ["M9", 117.080, 540.000], ["M9", 117.080, 546.000], ["M9", 165.080, 534.000], ["M9", 165.080, 540.000], ["M9", 165.080, 546.000], ["M9", 159.080, 534.000], ["M9", 159.080, 540.000], ["M9", 159.080, 546.000], ["M9", 153.080, 534.000], ["M9", 153.080, 540.000], ["M9", 153.080, 546.000], ["M9", 45.080, 574.000], ["M9", 45.080, 580.000], ["M9", 45.080, 586.000], ["M9", 39.080, 574.000], ["M9", 39.080, 580.000], ["M9", 39.080, 586.000], ["M9", 33.080, 574.000], ["M9", 33.080, 580.000], ["M9", 33.080, 586.000], ["M9", 87.080, 574.000], ["M9", 87.080, 580.000], ["M9", 87.080, 586.000], ["M9", 81.080, 574.000], ["M9", 81.080, 580.000], ["M9", 81.080, 586.000], ["M9", 75.080, 574.000], ["M9", 75.080, 580.000], ["M9", 75.080, 586.000], ["M9", 123.080, 574.000], ["M9", 123.080, 580.000], ["M9", 123.080, 586.000], ["M9", 117.080, 574.000], ["M9", 117.080, 580.000], ["M9", 117.080, 586.000], ["M9", 165.080, 574.000], ["M9", 165.080, 580.000], ["M9", 165.080, 586.000], ["M9", 159.080, 574.000], ["M9", 159.080, 580.000], ["M9", 159.080, 586.000], ["M9", 153.080, 574.000], ["M9", 153.080, 580.000], ["M9", 153.080, 586.000], ["M9", 45.080, 614.000], ["M9", 45.080, 620.000], ["M9", 45.080, 626.000], ["M9", 39.080, 614.000], ["M9", 39.080, 620.000], ["M9", 39.080, 626.000], ["M9", 33.080, 614.000], ["M9", 33.080, 620.000], ["M9", 33.080, 626.000], ["M9", 87.080, 614.000], ["M9", 87.080, 620.000], ["M9", 87.080, 626.000], ["M9", 81.080, 614.000], ["M9", 81.080, 620.000], ["M9", 81.080, 626.000], ["M9", 75.080, 614.000], ["M9", 75.080, 620.000], ["M9", 75.080, 626.000], ["M9", 123.080, 614.000], ["M9", 123.080, 620.000], ["M9", 123.080, 626.000], ["M9", 117.080, 614.000], ["M9", 117.080, 620.000], ["M9", 117.080, 626.000], ["M9", 165.080, 614.000], ["M9", 165.080, 620.000], ["M9", 165.080, 626.000], ["M9", 159.080, 614.000], ["M9", 159.080, 620.000], ["M9", 159.080, 626.000], ["M9", 153.080, 614.000], ["M9", 153.080, 620.000], ["M9", 153.080, 626.000], ["M9", 45.080, 654.000], ["M9", 45.080, 660.000], ["M9", 45.080, 666.000], ["M9", 39.080, 654.000], ["M9", 39.080, 660.000], ["M9", 39.080, 666.000], ["M9", 33.080, 654.000], ["M9", 33.080, 660.000], ["M9", 33.080, 666.000], ["M9", 87.080, 654.000], ["M9", 87.080, 660.000], ["M9", 87.080, 666.000], ["M9", 81.080, 654.000], ["M9", 81.080, 660.000], ["M9", 81.080, 666.000], ["M9", 75.080, 654.000], ["M9", 75.080, 660.000], ["M9", 75.080, 666.000], ["M9", 123.080, 654.000], ["M9", 123.080, 660.000], ["M9", 123.080, 666.000], ["M9", 117.080, 654.000], ["M9", 117.080, 660.000], ["M9", 117.080, 666.000], ["M9", 165.080, 654.000], ["M9", 165.080, 660.000], ["M9", 165.080, 666.000], ["M9", 159.080, 654.000], ["M9", 159.080, 660.000], ["M9", 159.080, 666.000], ["M9", 153.080, 654.000], ["M9", 153.080, 660.000], ["M9", 153.080, 666.000], ["M9", 45.080, 694.000], ["M9", 45.080, 700.000], ["M9", 45.080, 706.000], ["M9", 39.080, 694.000], ["M9", 39.080, 700.000], ["M9", 39.080, 706.000], ["M9", 33.080, 694.000], ["M9", 33.080, 700.000], ["M9", 33.080, 706.000], ["M9", 87.080, 694.000], ["M9", 87.080, 700.000], ["M9", 87.080, 706.000], ["M9", 81.080, 694.000], ["M9", 81.080, 700.000], ["M9", 81.080, 706.000], ["M9", 75.080, 694.000], ["M9", 75.080, 700.000], ["M9", 75.080, 706.000], ["M9", 123.080, 694.000], ["M9", 123.080, 700.000], ["M9", 123.080, 706.000], ["M9", 117.080, 694.000], ["M9", 117.080, 700.000], ["M9", 117.080, 706.000], ["M9", 165.080, 694.000], ["M9", 165.080, 700.000], ["M9", 165.080, 706.000], ["M9", 159.080, 694.000], ["M9", 159.080, 700.000], ["M9", 159.080, 706.000], ["M9", 153.080, 694.000], ["M9", 153.080, 700.000], ["M9", 153.080, 706.000], ["M9", 45.080, 734.000], ["M9", 45.080, 740.000], ["M9", 45.080, 746.000], ["M9", 39.080, 734.000], ["M9", 39.080, 740.000], ["M9", 39.080, 746.000], ["M9", 33.080, 734.000], ["M9", 33.080, 740.000], ["M9", 33.080, 746.000], ["M9", 87.080, 734.000], ["M9", 87.080, 740.000], ["M9", 87.080, 746.000], ["M9", 81.080, 734.000], ["M9", 81.080, 740.000], ["M9", 81.080, 746.000], ["M9", 75.080, 734.000], ["M9", 75.080, 740.000], ["M9", 75.080, 746.000], ["M9", 123.080, 734.000], ["M9", 123.080, 740.000], ["M9", 123.080, 746.000], ["M9", 117.080, 734.000], ["M9", 117.080, 740.000], ["M9", 117.080, 746.000], ["M9", 165.080, 734.000], ["M9", 165.080, 740.000], ["M9", 165.080, 746.000], ["M9", 159.080, 734.000], ["M9", 159.080, 740.000], ["M9", 159.080, 746.000], ["M9", 153.080, 734.000], ["M9", 153.080, 740.000], ["M9", 153.080, 746.000]]

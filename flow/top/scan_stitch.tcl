@@ -78,10 +78,19 @@ foreach clock {core_clk fabric_clk} {
   set climbing [lsort -integer -index 2 [lsort -integer -index 1 $climbing]]
   set falling [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $falling]]
   set ordered [lmap entry [concat $climbing $falling] {lindex $entry 0}]
-  set last [lindex $ordered end]
-  if {[string match *sync*.stage1* [$last getName]]} {
-    set ordered [linsert [lrange $ordered 0 end-1] end-1 $last]
+
+  # The last flop drives the scan output at the south edge. A register with many loads, such as the top's
+  # reset register, is pulled far from its first place by timing-driven placement, and a synchronizer's
+  # first stage must not end a chain, so the last flop is the nearest to the end that is neither.
+  set end [llength $ordered]
+  while {[incr end -1] > 0} {
+    set inst [lindex $ordered $end]
+    set loads [[$inst findITerm QN] getNet]
+    if {![string match *sync*.stage1* [$inst getName]] && ($loads eq "NULL" || [llength [$loads getITerms]] <= 4)} {
+      break
+    }
   }
+  set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
 
   set net [chain_input scan_in\[$chain\]]
   foreach inst $ordered {
