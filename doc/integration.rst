@@ -71,22 +71,21 @@ No chain crosses a clock domain. The reset synchronizers are not scanned.
 Power
 -----
 
-The block routes signals on M1 to M7. M8 and M9 carry its supply grid, with M9
-straps every 15 um for each rail, so every partition lies under several of them,
-and each partition takes its supply through the via stacks where the top's M7
-straps cross its M6 pins (196 a rail). The grid is meant to be fed from bumps on a
-40 um pitch for each rail, the two rails alternating along shared rows, with 16 um
-pads. ``make power-sources`` writes those feed points, and the partition's via
-stacks, into the sign-off configurations. The static IR-drop budget is 3% for each
-rail, shared as 2.2% for the top and 0.8% inside the partition.
+The block routes signals on M1 to M7. M8 and M9 carry its supply grid, with 1.8 um
+straps every 6 um for each rail on both layers, and each partition takes its
+supply through the via stacks where the top's M7 straps cross its M6 pins (378 a
+rail, with a pair of straps on each partition's centre line). The grid is meant to
+be fed from bumps on a 40 um pitch for each rail, the two rails alternating along
+shared rows, with 16 um pads. ``make power-sources`` writes those feed points, and
+the partition's via stacks, into the sign-off configurations. The static IR-drop
+budget is 3% for each rail, shared as 2.2% for the top and 0.8% inside the
+partition.
 
-The partition's drop, fed at the via stacks, is 0.74% (run s03). At the top, the
-sign-off command places each partition's current at one node on each of its 14
-supply straps, all on the partition's centre line, and reads 5.8%. The partition
-draws that current along the whole of every strap, so we stand in with the own
-check ``top-ir``, which puts an equal share of each partition's power on every one
-of its via stacks and feeds the grid at the same bumps. It reads 2.00% on VDD and
-1.37% on VSS, both worst under pipe 7 (run s04).
+The sign-off command places each partition's current at one node on each of its 14
+supply straps, all on the partition's centre line, which is harder on the grid than
+the partition's real draw along the whole of every strap. The own check
+``top-ir`` puts an equal share of each partition's power on every one of its via
+stacks. The figures of both are in the README, by run.
 
 Known limits of this delivery
 -----------------------------

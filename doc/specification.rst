@@ -651,8 +651,8 @@ carries about 7.8 mA. The top may drop 2.2% of 0.7 V, 15.4 mV.
 - 0.544 um is the widest M7 strap in the deck's width table. Over the partitions
   the straps stand every 5.4 um a rail, twice as dense as the core grid, because top
   wiring on M7 over the partitions used only 8% of the tracks (run t11). Each
-  partition then has 28 straps a rail, and 392 via stacks a rail on its 14 M6
-  straps. A stack carries 0.18 mA through six V6 cuts of 8.2 ohm, 0.25 mV. The spine
+  partition then has 27 straps a rail, and 378 via stacks a rail on its 14 M6
+  straps. A stack carries 0.19 mA through six V6 cuts of 8.2 ohm, 0.26 mV. The spine
   and the margins keep the 10.8 um pitch, because the spine's M7 is crowded.
-- The partition's own drop check is fed at those 392 via stacks, and the top's check
+- The partition's own drop check is fed at those 378 via stacks, and the top's check
   ends there.

@@ -9,7 +9,8 @@ final revision. The specification now derives the grid from the current (section
 - M8 and M9: 1.8 um straps every 6 um for each rail, the widest and densest that the deck's width and
   wide-metal spacing rules allow; a pad now covers two or three straps of its rail.
 - M7 over the partitions: straps every 5.4 um (a macro grid of the partitions), so each partition takes its
-  supply through 392 via stacks a rail in place of 196. The spine and margins keep 10.8 um.
+  supply through 378 via stacks a rail in place of 196, and one VSS and one VDD strap straddle each
+  partition's centre line. The spine and margins keep 10.8 um.
 
 First run: departure paths
 --------------------------
@@ -89,4 +90,22 @@ Results
    * - via stacks a rail on each partition
      - 196
      - 392
-     - 392
+     - 378 (straps moved onto the centre line)
+
+IR drop
+-------
+
+The sign-off command's drop check, run alone on the layout before the straps were moved onto the partitions'
+centre lines, passed for the first time:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1180 s
+   drop/VDD  2.0696 % (at most 2.2), 14.5 mV at u_pipe6 (91.8, 134.817)
+   drop/VSS  2.0737 % (at most 2.2), 14.5 mV at u_pipe0 (91.8, 665.793)
+
+Both worst points lie on a partition's centre line (x = 91.8 um), where the command injects each partition's
+current, 2.7 um from the nearest via stacks. The own check ``top-ir`` on that layout, with the partitions'
+current spread over their via stacks, read 0.43% (VDD) and 0.48% (VSS), against 2.00% and 1.37% in t11. The
+final revision draws more current in each partition, so a VDD and a VSS strap now straddle each partition's
+centre line (378 via stacks a rail); the whole sign-off runs give the figures of the final layouts.

@@ -110,8 +110,8 @@ output_ns = [0.0, 0.5]
 # partition's M6 supply pins in the top's routed layout, in partition coordinates. The sources
 # lines are written by scripts/power_sources.tcl (make power-sources).
 [power]
-sources.VDD = [["M6", 3.564, 1.977], ["M6", 3.564, 7.377], ["M6", 3.564, 12.777], ["M6", 3.564, 18.177], ["M6", 3.564, 23.577], ["M6", 3.564, 28.977], ["M6", 3.564, 34.377], ["M6", 3.564, 39.777], ["M6", 3.564, 45.177], ["M6", 3.564, 50.577], ["M6", 3.564, 55.977], ["M6", 3.564, 61.377], ["M6", 3.564, 66.777], ["M6", 3.564, 72.177], ["M6", 8.964, 1.977], ["M6", 8.964, 7.377], ["M6", 8.964, 12.777], ["M6", 8.964, 18.177], ["M6", 8.964, 23.577], ["M6", 8.964, 28.977], ["M6", 8.964, 34.377], ["M6", 8.964, 39.777], ["M6", 8.964, 45.177], ["M6", 8.964, 50.577], ["M6", 8.964, 55.977], ["M6", 8.964, 61.377], ["M6", 8.964, 66.777], ["M6", 8.964, 72.177], ["M6", 14.364, 1.977], ["M6", 14.364, 7.377], ["M6", 14.364, 12.777], ["M6", 14.364, 18.177], ["M6", 14.364, 23.577], ["M6", 14.364, 28.977], ["M6", 14.364, 34.377], ["M6", 14.364, 39.777], ["M6", 14.364, 45.177], ["M6", 14.364, 50.577], ["M6", 14.364, 55.977], ["M6", 14.364, 61.377], ["M6", 14.364, 66.777], ["M6", 14.364, 72.177], ["M6", 19.764, 1.977], ["M6", 19.764, 7.377], ["M6", 19.764, 12.777], ["M6", 19.764, 18.177], ["M6", 19.764, 23.577], ["M6", 19.764, 28.977], ["M6", 19.764, 34.377], ["M6", 19.764, 39.777], ["M6", 19.764, 45.177], ["M6", 19.764, 50.577], ["M6", 19.764, 55.977], ["M6", 19.764, 61.377], ["M6", 19.764, 66.777], ["M6", 19.764, 72.177], ["M6", 25.164, 1.977], ["M6", 25.164, 7.377], ["M6", 25.164, 12.777], ["M6", 25.164, 18.177], ["M6", 25.164, 23.577], ["M6", 25.164, 28.977], ["M6", 25.164, 34.377], ["M6", 25.164, 39.777], ["M6", 25.164, 45.177], ["M6", 25.164, 50.577], ["M6", 25.164, 55.977], ["M6", 25.164, 61.377], ["M6", 25.164, 66.777], ["M6", 25.164, 72.177], ["M6", 30.564, 1.977], ["M6", 30.564, 7.377], ["M6", 30.564, 12.777], ["M6", 30.564, 18.177], ["M6", 30.564, 23.577], ["M6", 30.564, 28.977], ["M6", 30.564, 34.377], ["M6", 30.564, 39.777], ["M6", 30.564, 45.177], ["M6", 30.564, 50.577], ["M6", 30.564, 55.977], ["M6", 30.564, 61.377], ["M6", 30.564, 66.777], ["M6", 30.564, 72.177], ["M6", 35.964, 1.977], ["M6", 35.964, 7.377], ["M6", 35.964, 12.777], ["M6", 35.964, 18.177], ["M6", 35.964, 23.577], ["M6", 35.964, 28.977], ["M6", 35.964, 34.377], ["M6", 35.964, 39.777], ["M6", 35.964, 45.177], ["M6", 35.964, 50.577], ["M6", 35.964, 55.977], ["M6", 35.964, 61.377], ["M6", 35.964, 66.777], ["M6", 35.964, 72.177], ["M6", 41.364, 1.977], ["M6", 41.364, 7.377], ["M6", 41.364, 12.777], ["M6", 41.364, 18.177], ["M6", 41.364, 23.577], ["M6", 41.364, 28.977], ["M6", 41.364, 34.377], ["M6", 41.364, 39.777], ["M6", 41.364, 45.177], ["M6", 41.364, 50.577], ["M6", 41.364, 55.977], ["M6", 41.364, 61.377], ["M6", 41.364, 66.777], ["M6", 41.364, 72.177], ["M6", 46.764, 1.977], ["M6", 46.764, 7.377], ["M6", 46.764, 12.777], ["M6", 46.764, 18.177], ["M6", 46.764, 23.577], ["M6", 46.764, 28.977], ["M6", 46.764, 34.377], ["M6", 46.764, 39.777], ["M6", 46.764, 45.177], ["M6", 46.764, 50.577], ["M6", 46.764, 55.977], ["M6", 46.764, 61.377], ["M6", 46.764, 66.777], ["M6", 46.764, 72.177], ["M6", 52.164, 1.977], ["M6", 52.164, 7.377], ["M6", 52.164, 12.777], ["M6", 52.164, 18.177], ["M6", 52.164, 23.577], ["M6", 52.164, 28.977], ["M6", 52.164, 34.377], ["M6", 52.164, 39.777], ["M6", 52.164, 45.177], ["M6", 52.164, 50.577], ["M6", 52.164, 55.977], ["M6", 52.164, 61.377], ["M6", 52.164, 66.777], ["M6", 52.164, 72.177], ["M6", 57.564, 1.977], ["M6", 57.564, 7.377], ["M6", 57.564, 12.777], ["M6", 57.564, 18.177], ["M6", 57.564, 23.577], ["M6", 57.564, 28.977], ["M6", 57.564, 34.377], ["M6", 57.564, 39.777], ["M6", 57.564, 45.177], ["M6", 57.564, 50.577], ["M6", 57.564, 55.977], ["M6", 57.564, 61.377], ["M6", 57.564, 66.777], ["M6", 57.564, 72.177], ["M6", 62.964, 1.977], ["M6", 62.964, 7.377], ["M6", 62.964, 12.777], ["M6", 62.964, 18.177], ["M6", 62.964, 23.577], ["M6", 62.964, 28.977], ["M6", 62.964, 34.377], ["M6", 62.964, 39.777], ["M6", 62.964, 45.177], ["M6", 62.964, 50.577], ["M6", 62.964, 55.977], ["M6", 62.964, 61.377], ["M6", 62.964, 66.777], ["M6", 62.964, 72.177], ["M6", 68.364, 1.977], ["M6", 68.364, 7.377], ["M6", 68.364, 12.777], ["M6", 68.364, 18.177], ["M6", 68.364, 23.577], ["M6", 68.364, 28.977], ["M6", 68.364, 34.377], ["M6", 68.364, 39.777], ["M6", 68.364, 45.177], ["M6", 68.364, 50.577], ["M6", 68.364, 55.977], ["M6", 68.364, 61.377], ["M6", 68.364, 66.777], ["M6", 68.364, 72.177], ["M6", 73.764, 1.977], ["M6", 73.764, 7.377], ["M6", 73.764, 12.777], ["M6", 73.764, 18.177], ["M6", 73.764, 23.577], ["M6", 73.764, 28.977], ["M6", 73.764, 34.377], ["M6", 73.764, 39.777], ["M6", 73.764, 45.177], ["M6", 73.764, 50.577], ["M6", 73.764, 55.977], ["M6", 73.764, 61.377], ["M6", 73.764, 66.777], ["M6", 73.764, 72.177], ["M6", 79.164, 1.977], ["M6", 79.164, 7.377], ["M6", 79.164, 12.777], ["M6", 79.164, 18.177], ["M6", 79.164, 23.577], ["M6", 79.164, 28.977], ["M6", 79.164, 34.377], ["M6", 79.164, 39.777], ["M6", 79.164, 45.177], ["M6", 79.164, 50.577], ["M6", 79.164, 55.977], ["M6", 79.164, 61.377], ["M6", 79.164, 66.777], ["M6", 79.164, 72.177], ["M6", 84.564, 1.977], ["M6", 84.564, 7.377], ["M6", 84.564, 12.777], ["M6", 84.564, 18.177], ["M6", 84.564, 23.577], ["M6", 84.564, 28.977], ["M6", 84.564, 34.377], ["M6", 84.564, 39.777], ["M6", 84.564, 45.177], ["M6", 84.564, 50.577], ["M6", 84.564, 55.977], ["M6", 84.564, 61.377], ["M6", 84.564, 66.777], ["M6", 84.564, 72.177], ["M6", 89.964, 1.977], ["M6", 89.964, 7.377], ["M6", 89.964, 12.777], ["M6", 89.964, 18.177], ["M6", 89.964, 23.577], ["M6", 89.964, 28.977], ["M6", 89.964, 34.377], ["M6", 89.964, 39.777], ["M6", 89.964, 45.177], ["M6", 89.964, 50.577], ["M6", 89.964, 55.977], ["M6", 89.964, 61.377], ["M6", 89.964, 66.777], ["M6", 89.964, 72.177], ["M6", 95.364, 1.977], ["M6", 95.364, 7.377], ["M6", 95.364, 12.777], ["M6", 95.364, 18.177], ["M6", 95.364, 23.577], ["M6", 95.364, 28.977], ["M6", 95.364, 34.377], ["M6", 95.364, 39.777], ["M6", 95.364, 45.177], ["M6", 95.364, 50.577], ["M6", 95.364, 55.977], ["M6", 95.364, 61.377], ["M6", 95.364, 66.777], ["M6", 95.364, 72.177], ["M6", 100.764, 1.977], ["M6", 100.764, 7.377], ["M6", 100.764, 12.777], ["M6", 100.764, 18.177], ["M6", 100.764, 23.577], ["M6", 100.764, 28.977], ["M6", 100.764, 34.377], ["M6", 100.764, 39.777], ["M6", 100.764, 45.177], ["M6", 100.764, 50.577], ["M6", 100.764, 55.977], ["M6", 100.764, 61.377], ["M6", 100.764, 66.777], ["M6", 100.764, 72.177], ["M6", 106.164, 1.977], ["M6", 106.164, 7.377], ["M6", 106.164, 12.777], ["M6", 106.164, 18.177], ["M6", 106.164, 23.577], ["M6", 106.164, 28.977], ["M6", 106.164, 34.377], ["M6", 106.164, 39.777], ["M6", 106.164, 45.177], ["M6", 106.164, 50.577], ["M6", 106.164, 55.977], ["M6", 106.164, 61.377], ["M6", 106.164, 66.777], ["M6", 106.164, 72.177], ["M6", 111.564, 1.977], ["M6", 111.564, 7.377], ["M6", 111.564, 12.777], ["M6", 111.564, 18.177], ["M6", 111.564, 23.577], ["M6", 111.564, 28.977], ["M6", 111.564, 34.377], ["M6", 111.564, 39.777], ["M6", 111.564, 45.177], ["M6", 111.564, 50.577], ["M6", 111.564, 55.977], ["M6", 111.564, 61.377], ["M6", 111.564, 66.777], ["M6", 111.564, 72.177], ["M6", 116.964, 1.977], ["M6", 116.964, 7.377], ["M6", 116.964, 12.777], ["M6", 116.964, 18.177], ["M6", 116.964, 23.577], ["M6", 116.964, 28.977], ["M6", 116.964, 34.377], ["M6", 116.964, 39.777], ["M6", 116.964, 45.177], ["M6", 116.964, 50.577], ["M6", 116.964, 55.977], ["M6", 116.964, 61.377], ["M6", 116.964, 66.777], ["M6", 116.964, 72.177], ["M6", 122.364, 1.977], ["M6", 122.364, 7.377], ["M6", 122.364, 12.777], ["M6", 122.364, 18.177], ["M6", 122.364, 23.577], ["M6", 122.364, 28.977], ["M6", 122.364, 34.377], ["M6", 122.364, 39.777], ["M6", 122.364, 45.177], ["M6", 122.364, 50.577], ["M6", 122.364, 55.977], ["M6", 122.364, 61.377], ["M6", 122.364, 66.777], ["M6", 122.364, 72.177], ["M6", 127.764, 1.977], ["M6", 127.764, 7.377], ["M6", 127.764, 12.777], ["M6", 127.764, 18.177], ["M6", 127.764, 23.577], ["M6", 127.764, 28.977], ["M6", 127.764, 34.377], ["M6", 127.764, 39.777], ["M6", 127.764, 45.177], ["M6", 127.764, 50.577], ["M6", 127.764, 55.977], ["M6", 127.764, 61.377], ["M6", 127.764, 66.777], ["M6", 127.764, 72.177], ["M6", 133.164, 1.977], ["M6", 133.164, 7.377], ["M6", 133.164, 12.777], ["M6", 133.164, 18.177], ["M6", 133.164, 23.577], ["M6", 133.164, 28.977], ["M6", 133.164, 34.377], ["M6", 133.164, 39.777], ["M6", 133.164, 45.177], ["M6", 133.164, 50.577], ["M6", 133.164, 55.977], ["M6", 133.164, 61.377], ["M6", 133.164, 66.777], ["M6", 133.164, 72.177], ["M6", 138.564, 1.977], ["M6", 138.564, 7.377], ["M6", 138.564, 12.777], ["M6", 138.564, 18.177], ["M6", 138.564, 23.577], ["M6", 138.564, 28.977], ["M6", 138.564, 34.377], ["M6", 138.564, 39.777], ["M6", 138.564, 45.177], ["M6", 138.564, 50.577], ["M6", 138.564, 55.977], ["M6", 138.564, 61.377], ["M6", 138.564, 66.777], ["M6", 138.564, 72.177], ["M6", 143.964, 1.977], ["M6", 143.964, 7.377], ["M6", 143.964, 12.777], ["M6", 143.964, 18.177], ["M6", 143.964, 23.577], ["M6", 143.964, 28.977], ["M6", 143.964, 34.377], ["M6", 143.964, 39.777], ["M6", 143.964, 45.177], ["M6", 143.964, 50.577], ["M6", 143.964, 55.977], ["M6", 143.964, 61.377], ["M6", 143.964, 66.777], ["M6", 143.964, 72.177], ["M6", 149.364, 1.977], ["M6", 149.364, 7.377], ["M6", 149.364, 12.777], ["M6", 149.364, 18.177], ["M6", 149.364, 23.577], ["M6", 149.364, 28.977], ["M6", 149.364, 34.377], ["M6", 149.364, 39.777], ["M6", 149.364, 45.177], ["M6", 149.364, 50.577], ["M6", 149.364, 55.977], ["M6", 149.364, 61.377], ["M6", 149.364, 66.777], ["M6", 149.364, 72.177]]
-sources.VSS = [["M6", 2.700, 1.593], ["M6", 2.700, 6.993], ["M6", 2.700, 12.393], ["M6", 2.700, 17.793], ["M6", 2.700, 23.193], ["M6", 2.700, 28.593], ["M6", 2.700, 33.993], ["M6", 2.700, 39.393], ["M6", 2.700, 44.793], ["M6", 2.700, 50.193], ["M6", 2.700, 55.593], ["M6", 2.700, 60.993], ["M6", 2.700, 66.393], ["M6", 2.700, 71.793], ["M6", 8.100, 1.593], ["M6", 8.100, 6.993], ["M6", 8.100, 12.393], ["M6", 8.100, 17.793], ["M6", 8.100, 23.193], ["M6", 8.100, 28.593], ["M6", 8.100, 33.993], ["M6", 8.100, 39.393], ["M6", 8.100, 44.793], ["M6", 8.100, 50.193], ["M6", 8.100, 55.593], ["M6", 8.100, 60.993], ["M6", 8.100, 66.393], ["M6", 8.100, 71.793], ["M6", 13.500, 1.593], ["M6", 13.500, 6.993], ["M6", 13.500, 12.393], ["M6", 13.500, 17.793], ["M6", 13.500, 23.193], ["M6", 13.500, 28.593], ["M6", 13.500, 33.993], ["M6", 13.500, 39.393], ["M6", 13.500, 44.793], ["M6", 13.500, 50.193], ["M6", 13.500, 55.593], ["M6", 13.500, 60.993], ["M6", 13.500, 66.393], ["M6", 13.500, 71.793], ["M6", 18.900, 1.593], ["M6", 18.900, 6.993], ["M6", 18.900, 12.393], ["M6", 18.900, 17.793], ["M6", 18.900, 23.193], ["M6", 18.900, 28.593], ["M6", 18.900, 33.993], ["M6", 18.900, 39.393], ["M6", 18.900, 44.793], ["M6", 18.900, 50.193], ["M6", 18.900, 55.593], ["M6", 18.900, 60.993], ["M6", 18.900, 66.393], ["M6", 18.900, 71.793], ["M6", 24.300, 1.593], ["M6", 24.300, 6.993], ["M6", 24.300, 12.393], ["M6", 24.300, 17.793], ["M6", 24.300, 23.193], ["M6", 24.300, 28.593], ["M6", 24.300, 33.993], ["M6", 24.300, 39.393], ["M6", 24.300, 44.793], ["M6", 24.300, 50.193], ["M6", 24.300, 55.593], ["M6", 24.300, 60.993], ["M6", 24.300, 66.393], ["M6", 24.300, 71.793], ["M6", 29.700, 1.593], ["M6", 29.700, 6.993], ["M6", 29.700, 12.393], ["M6", 29.700, 17.793], ["M6", 29.700, 23.193], ["M6", 29.700, 28.593], ["M6", 29.700, 33.993], ["M6", 29.700, 39.393], ["M6", 29.700, 44.793], ["M6", 29.700, 50.193], ["M6", 29.700, 55.593], ["M6", 29.700, 60.993], ["M6", 29.700, 66.393], ["M6", 29.700, 71.793], ["M6", 35.100, 1.593], ["M6", 35.100, 6.993], ["M6", 35.100, 12.393], ["M6", 35.100, 17.793], ["M6", 35.100, 23.193], ["M6", 35.100, 28.593], ["M6", 35.100, 33.993], ["M6", 35.100, 39.393], ["M6", 35.100, 44.793], ["M6", 35.100, 50.193], ["M6", 35.100, 55.593], ["M6", 35.100, 60.993], ["M6", 35.100, 66.393], ["M6", 35.100, 71.793], ["M6", 40.500, 1.593], ["M6", 40.500, 6.993], ["M6", 40.500, 12.393], ["M6", 40.500, 17.793], ["M6", 40.500, 23.193], ["M6", 40.500, 28.593], ["M6", 40.500, 33.993], ["M6", 40.500, 39.393], ["M6", 40.500, 44.793], ["M6", 40.500, 50.193], ["M6", 40.500, 55.593], ["M6", 40.500, 60.993], ["M6", 40.500, 66.393], ["M6", 40.500, 71.793], ["M6", 45.900, 1.593], ["M6", 45.900, 6.993], ["M6", 45.900, 12.393], ["M6", 45.900, 17.793], ["M6", 45.900, 23.193], ["M6", 45.900, 28.593], ["M6", 45.900, 33.993], ["M6", 45.900, 39.393], ["M6", 45.900, 44.793], ["M6", 45.900, 50.193], ["M6", 45.900, 55.593], ["M6", 45.900, 60.993], ["M6", 45.900, 66.393], ["M6", 45.900, 71.793], ["M6", 51.300, 1.593], ["M6", 51.300, 6.993], ["M6", 51.300, 12.393], ["M6", 51.300, 17.793], ["M6", 51.300, 23.193], ["M6", 51.300, 28.593], ["M6", 51.300, 33.993], ["M6", 51.300, 39.393], ["M6", 51.300, 44.793], ["M6", 51.300, 50.193], ["M6", 51.300, 55.593], ["M6", 51.300, 60.993], ["M6", 51.300, 66.393], ["M6", 51.300, 71.793], ["M6", 56.700, 1.593], ["M6", 56.700, 6.993], ["M6", 56.700, 12.393], ["M6", 56.700, 17.793], ["M6", 56.700, 23.193], ["M6", 56.700, 28.593], ["M6", 56.700, 33.993], ["M6", 56.700, 39.393], ["M6", 56.700, 44.793], ["M6", 56.700, 50.193], ["M6", 56.700, 55.593], ["M6", 56.700, 60.993], ["M6", 56.700, 66.393], ["M6", 56.700, 71.793], ["M6", 62.100, 1.593], ["M6", 62.100, 6.993], ["M6", 62.100, 12.393], ["M6", 62.100, 17.793], ["M6", 62.100, 23.193], ["M6", 62.100, 28.593], ["M6", 62.100, 33.993], ["M6", 62.100, 39.393], ["M6", 62.100, 44.793], ["M6", 62.100, 50.193], ["M6", 62.100, 55.593], ["M6", 62.100, 60.993], ["M6", 62.100, 66.393], ["M6", 62.100, 71.793], ["M6", 67.500, 1.593], ["M6", 67.500, 6.993], ["M6", 67.500, 12.393], ["M6", 67.500, 17.793], ["M6", 67.500, 23.193], ["M6", 67.500, 28.593], ["M6", 67.500, 33.993], ["M6", 67.500, 39.393], ["M6", 67.500, 44.793], ["M6", 67.500, 50.193], ["M6", 67.500, 55.593], ["M6", 67.500, 60.993], ["M6", 67.500, 66.393], ["M6", 67.500, 71.793], ["M6", 72.900, 1.593], ["M6", 72.900, 6.993], ["M6", 72.900, 12.393], ["M6", 72.900, 17.793], ["M6", 72.900, 23.193], ["M6", 72.900, 28.593], ["M6", 72.900, 33.993], ["M6", 72.900, 39.393], ["M6", 72.900, 44.793], ["M6", 72.900, 50.193], ["M6", 72.900, 55.593], ["M6", 72.900, 60.993], ["M6", 72.900, 66.393], ["M6", 72.900, 71.793], ["M6", 78.300, 1.593], ["M6", 78.300, 6.993], ["M6", 78.300, 12.393], ["M6", 78.300, 17.793], ["M6", 78.300, 23.193], ["M6", 78.300, 28.593], ["M6", 78.300, 33.993], ["M6", 78.300, 39.393], ["M6", 78.300, 44.793], ["M6", 78.300, 50.193], ["M6", 78.300, 55.593], ["M6", 78.300, 60.993], ["M6", 78.300, 66.393], ["M6", 78.300, 71.793], ["M6", 83.700, 1.593], ["M6", 83.700, 6.993], ["M6", 83.700, 12.393], ["M6", 83.700, 17.793], ["M6", 83.700, 23.193], ["M6", 83.700, 28.593], ["M6", 83.700, 33.993], ["M6", 83.700, 39.393], ["M6", 83.700, 44.793], ["M6", 83.700, 50.193], ["M6", 83.700, 55.593], ["M6", 83.700, 60.993], ["M6", 83.700, 66.393], ["M6", 83.700, 71.793], ["M6", 89.100, 1.593], ["M6", 89.100, 6.993], ["M6", 89.100, 12.393], ["M6", 89.100, 17.793], ["M6", 89.100, 23.193], ["M6", 89.100, 28.593], ["M6", 89.100, 33.993], ["M6", 89.100, 39.393], ["M6", 89.100, 44.793], ["M6", 89.100, 50.193], ["M6", 89.100, 55.593], ["M6", 89.100, 60.993], ["M6", 89.100, 66.393], ["M6", 89.100, 71.793], ["M6", 94.500, 1.593], ["M6", 94.500, 6.993], ["M6", 94.500, 12.393], ["M6", 94.500, 17.793], ["M6", 94.500, 23.193], ["M6", 94.500, 28.593], ["M6", 94.500, 33.993], ["M6", 94.500, 39.393], ["M6", 94.500, 44.793], ["M6", 94.500, 50.193], ["M6", 94.500, 55.593], ["M6", 94.500, 60.993], ["M6", 94.500, 66.393], ["M6", 94.500, 71.793], ["M6", 99.900, 1.593], ["M6", 99.900, 6.993], ["M6", 99.900, 12.393], ["M6", 99.900, 17.793], ["M6", 99.900, 23.193], ["M6", 99.900, 28.593], ["M6", 99.900, 33.993], ["M6", 99.900, 39.393], ["M6", 99.900, 44.793], ["M6", 99.900, 50.193], ["M6", 99.900, 55.593], ["M6", 99.900, 60.993], ["M6", 99.900, 66.393], ["M6", 99.900, 71.793], ["M6", 105.300, 1.593], ["M6", 105.300, 6.993], ["M6", 105.300, 12.393], ["M6", 105.300, 17.793], ["M6", 105.300, 23.193], ["M6", 105.300, 28.593], ["M6", 105.300, 33.993], ["M6", 105.300, 39.393], ["M6", 105.300, 44.793], ["M6", 105.300, 50.193], ["M6", 105.300, 55.593], ["M6", 105.300, 60.993], ["M6", 105.300, 66.393], ["M6", 105.300, 71.793], ["M6", 110.700, 1.593], ["M6", 110.700, 6.993], ["M6", 110.700, 12.393], ["M6", 110.700, 17.793], ["M6", 110.700, 23.193], ["M6", 110.700, 28.593], ["M6", 110.700, 33.993], ["M6", 110.700, 39.393], ["M6", 110.700, 44.793], ["M6", 110.700, 50.193], ["M6", 110.700, 55.593], ["M6", 110.700, 60.993], ["M6", 110.700, 66.393], ["M6", 110.700, 71.793], ["M6", 116.100, 1.593], ["M6", 116.100, 6.993], ["M6", 116.100, 12.393], ["M6", 116.100, 17.793], ["M6", 116.100, 23.193], ["M6", 116.100, 28.593], ["M6", 116.100, 33.993], ["M6", 116.100, 39.393], ["M6", 116.100, 44.793], ["M6", 116.100, 50.193], ["M6", 116.100, 55.593], ["M6", 116.100, 60.993], ["M6", 116.100, 66.393], ["M6", 116.100, 71.793], ["M6", 121.500, 1.593], ["M6", 121.500, 6.993], ["M6", 121.500, 12.393], ["M6", 121.500, 17.793], ["M6", 121.500, 23.193], ["M6", 121.500, 28.593], ["M6", 121.500, 33.993], ["M6", 121.500, 39.393], ["M6", 121.500, 44.793], ["M6", 121.500, 50.193], ["M6", 121.500, 55.593], ["M6", 121.500, 60.993], ["M6", 121.500, 66.393], ["M6", 121.500, 71.793], ["M6", 126.900, 1.593], ["M6", 126.900, 6.993], ["M6", 126.900, 12.393], ["M6", 126.900, 17.793], ["M6", 126.900, 23.193], ["M6", 126.900, 28.593], ["M6", 126.900, 33.993], ["M6", 126.900, 39.393], ["M6", 126.900, 44.793], ["M6", 126.900, 50.193], ["M6", 126.900, 55.593], ["M6", 126.900, 60.993], ["M6", 126.900, 66.393], ["M6", 126.900, 71.793], ["M6", 132.300, 1.593], ["M6", 132.300, 6.993], ["M6", 132.300, 12.393], ["M6", 132.300, 17.793], ["M6", 132.300, 23.193], ["M6", 132.300, 28.593], ["M6", 132.300, 33.993], ["M6", 132.300, 39.393], ["M6", 132.300, 44.793], ["M6", 132.300, 50.193], ["M6", 132.300, 55.593], ["M6", 132.300, 60.993], ["M6", 132.300, 66.393], ["M6", 132.300, 71.793], ["M6", 137.700, 1.593], ["M6", 137.700, 6.993], ["M6", 137.700, 12.393], ["M6", 137.700, 17.793], ["M6", 137.700, 23.193], ["M6", 137.700, 28.593], ["M6", 137.700, 33.993], ["M6", 137.700, 39.393], ["M6", 137.700, 44.793], ["M6", 137.700, 50.193], ["M6", 137.700, 55.593], ["M6", 137.700, 60.993], ["M6", 137.700, 66.393], ["M6", 137.700, 71.793], ["M6", 143.100, 1.593], ["M6", 143.100, 6.993], ["M6", 143.100, 12.393], ["M6", 143.100, 17.793], ["M6", 143.100, 23.193], ["M6", 143.100, 28.593], ["M6", 143.100, 33.993], ["M6", 143.100, 39.393], ["M6", 143.100, 44.793], ["M6", 143.100, 50.193], ["M6", 143.100, 55.593], ["M6", 143.100, 60.993], ["M6", 143.100, 66.393], ["M6", 143.100, 71.793], ["M6", 148.500, 1.593], ["M6", 148.500, 6.993], ["M6", 148.500, 12.393], ["M6", 148.500, 17.793], ["M6", 148.500, 23.193], ["M6", 148.500, 28.593], ["M6", 148.500, 33.993], ["M6", 148.500, 39.393], ["M6", 148.500, 44.793], ["M6", 148.500, 50.193], ["M6", 148.500, 55.593], ["M6", 148.500, 60.993], ["M6", 148.500, 66.393], ["M6", 148.500, 71.793]]
+sources.VDD = [["M6", 5.832, 1.977], ["M6", 5.832, 7.377], ["M6", 5.832, 12.777], ["M6", 5.832, 18.177], ["M6", 5.832, 23.577], ["M6", 5.832, 28.977], ["M6", 5.832, 34.377], ["M6", 5.832, 39.777], ["M6", 5.832, 45.177], ["M6", 5.832, 50.577], ["M6", 5.832, 55.977], ["M6", 5.832, 61.377], ["M6", 5.832, 66.777], ["M6", 5.832, 72.177], ["M6", 11.232, 1.977], ["M6", 11.232, 7.377], ["M6", 11.232, 12.777], ["M6", 11.232, 18.177], ["M6", 11.232, 23.577], ["M6", 11.232, 28.977], ["M6", 11.232, 34.377], ["M6", 11.232, 39.777], ["M6", 11.232, 45.177], ["M6", 11.232, 50.577], ["M6", 11.232, 55.977], ["M6", 11.232, 61.377], ["M6", 11.232, 66.777], ["M6", 11.232, 72.177], ["M6", 16.632, 1.977], ["M6", 16.632, 7.377], ["M6", 16.632, 12.777], ["M6", 16.632, 18.177], ["M6", 16.632, 23.577], ["M6", 16.632, 28.977], ["M6", 16.632, 34.377], ["M6", 16.632, 39.777], ["M6", 16.632, 45.177], ["M6", 16.632, 50.577], ["M6", 16.632, 55.977], ["M6", 16.632, 61.377], ["M6", 16.632, 66.777], ["M6", 16.632, 72.177], ["M6", 22.032, 1.977], ["M6", 22.032, 7.377], ["M6", 22.032, 12.777], ["M6", 22.032, 18.177], ["M6", 22.032, 23.577], ["M6", 22.032, 28.977], ["M6", 22.032, 34.377], ["M6", 22.032, 39.777], ["M6", 22.032, 45.177], ["M6", 22.032, 50.577], ["M6", 22.032, 55.977], ["M6", 22.032, 61.377], ["M6", 22.032, 66.777], ["M6", 22.032, 72.177], ["M6", 27.432, 1.977], ["M6", 27.432, 7.377], ["M6", 27.432, 12.777], ["M6", 27.432, 18.177], ["M6", 27.432, 23.577], ["M6", 27.432, 28.977], ["M6", 27.432, 34.377], ["M6", 27.432, 39.777], ["M6", 27.432, 45.177], ["M6", 27.432, 50.577], ["M6", 27.432, 55.977], ["M6", 27.432, 61.377], ["M6", 27.432, 66.777], ["M6", 27.432, 72.177], ["M6", 32.832, 1.977], ["M6", 32.832, 7.377], ["M6", 32.832, 12.777], ["M6", 32.832, 18.177], ["M6", 32.832, 23.577], ["M6", 32.832, 28.977], ["M6", 32.832, 34.377], ["M6", 32.832, 39.777], ["M6", 32.832, 45.177], ["M6", 32.832, 50.577], ["M6", 32.832, 55.977], ["M6", 32.832, 61.377], ["M6", 32.832, 66.777], ["M6", 32.832, 72.177], ["M6", 38.232, 1.977], ["M6", 38.232, 7.377], ["M6", 38.232, 12.777], ["M6", 38.232, 18.177], ["M6", 38.232, 23.577], ["M6", 38.232, 28.977], ["M6", 38.232, 34.377], ["M6", 38.232, 39.777], ["M6", 38.232, 45.177], ["M6", 38.232, 50.577], ["M6", 38.232, 55.977], ["M6", 38.232, 61.377], ["M6", 38.232, 66.777], ["M6", 38.232, 72.177], ["M6", 43.632, 1.977], ["M6", 43.632, 7.377], ["M6", 43.632, 12.777], ["M6", 43.632, 18.177], ["M6", 43.632, 23.577], ["M6", 43.632, 28.977], ["M6", 43.632, 34.377], ["M6", 43.632, 39.777], ["M6", 43.632, 45.177], ["M6", 43.632, 50.577], ["M6", 43.632, 55.977], ["M6", 43.632, 61.377], ["M6", 43.632, 66.777], ["M6", 43.632, 72.177], ["M6", 49.032, 1.977], ["M6", 49.032, 7.377], ["M6", 49.032, 12.777], ["M6", 49.032, 18.177], ["M6", 49.032, 23.577], ["M6", 49.032, 28.977], ["M6", 49.032, 34.377], ["M6", 49.032, 39.777], ["M6", 49.032, 45.177], ["M6", 49.032, 50.577], ["M6", 49.032, 55.977], ["M6", 49.032, 61.377], ["M6", 49.032, 66.777], ["M6", 49.032, 72.177], ["M6", 54.432, 1.977], ["M6", 54.432, 7.377], ["M6", 54.432, 12.777], ["M6", 54.432, 18.177], ["M6", 54.432, 23.577], ["M6", 54.432, 28.977], ["M6", 54.432, 34.377], ["M6", 54.432, 39.777], ["M6", 54.432, 45.177], ["M6", 54.432, 50.577], ["M6", 54.432, 55.977], ["M6", 54.432, 61.377], ["M6", 54.432, 66.777], ["M6", 54.432, 72.177], ["M6", 59.832, 1.977], ["M6", 59.832, 7.377], ["M6", 59.832, 12.777], ["M6", 59.832, 18.177], ["M6", 59.832, 23.577], ["M6", 59.832, 28.977], ["M6", 59.832, 34.377], ["M6", 59.832, 39.777], ["M6", 59.832, 45.177], ["M6", 59.832, 50.577], ["M6", 59.832, 55.977], ["M6", 59.832, 61.377], ["M6", 59.832, 66.777], ["M6", 59.832, 72.177], ["M6", 65.232, 1.977], ["M6", 65.232, 7.377], ["M6", 65.232, 12.777], ["M6", 65.232, 18.177], ["M6", 65.232, 23.577], ["M6", 65.232, 28.977], ["M6", 65.232, 34.377], ["M6", 65.232, 39.777], ["M6", 65.232, 45.177], ["M6", 65.232, 50.577], ["M6", 65.232, 55.977], ["M6", 65.232, 61.377], ["M6", 65.232, 66.777], ["M6", 65.232, 72.177], ["M6", 70.632, 1.977], ["M6", 70.632, 7.377], ["M6", 70.632, 12.777], ["M6", 70.632, 18.177], ["M6", 70.632, 23.577], ["M6", 70.632, 28.977], ["M6", 70.632, 34.377], ["M6", 70.632, 39.777], ["M6", 70.632, 45.177], ["M6", 70.632, 50.577], ["M6", 70.632, 55.977], ["M6", 70.632, 61.377], ["M6", 70.632, 66.777], ["M6", 70.632, 72.177], ["M6", 76.032, 1.977], ["M6", 76.032, 7.377], ["M6", 76.032, 12.777], ["M6", 76.032, 18.177], ["M6", 76.032, 23.577], ["M6", 76.032, 28.977], ["M6", 76.032, 34.377], ["M6", 76.032, 39.777], ["M6", 76.032, 45.177], ["M6", 76.032, 50.577], ["M6", 76.032, 55.977], ["M6", 76.032, 61.377], ["M6", 76.032, 66.777], ["M6", 76.032, 72.177], ["M6", 81.432, 1.977], ["M6", 81.432, 7.377], ["M6", 81.432, 12.777], ["M6", 81.432, 18.177], ["M6", 81.432, 23.577], ["M6", 81.432, 28.977], ["M6", 81.432, 34.377], ["M6", 81.432, 39.777], ["M6", 81.432, 45.177], ["M6", 81.432, 50.577], ["M6", 81.432, 55.977], ["M6", 81.432, 61.377], ["M6", 81.432, 66.777], ["M6", 81.432, 72.177], ["M6", 86.832, 1.977], ["M6", 86.832, 7.377], ["M6", 86.832, 12.777], ["M6", 86.832, 18.177], ["M6", 86.832, 23.577], ["M6", 86.832, 28.977], ["M6", 86.832, 34.377], ["M6", 86.832, 39.777], ["M6", 86.832, 45.177], ["M6", 86.832, 50.577], ["M6", 86.832, 55.977], ["M6", 86.832, 61.377], ["M6", 86.832, 66.777], ["M6", 86.832, 72.177], ["M6", 92.232, 1.977], ["M6", 92.232, 7.377], ["M6", 92.232, 12.777], ["M6", 92.232, 18.177], ["M6", 92.232, 23.577], ["M6", 92.232, 28.977], ["M6", 92.232, 34.377], ["M6", 92.232, 39.777], ["M6", 92.232, 45.177], ["M6", 92.232, 50.577], ["M6", 92.232, 55.977], ["M6", 92.232, 61.377], ["M6", 92.232, 66.777], ["M6", 92.232, 72.177], ["M6", 97.632, 1.977], ["M6", 97.632, 7.377], ["M6", 97.632, 12.777], ["M6", 97.632, 18.177], ["M6", 97.632, 23.577], ["M6", 97.632, 28.977], ["M6", 97.632, 34.377], ["M6", 97.632, 39.777], ["M6", 97.632, 45.177], ["M6", 97.632, 50.577], ["M6", 97.632, 55.977], ["M6", 97.632, 61.377], ["M6", 97.632, 66.777], ["M6", 97.632, 72.177], ["M6", 103.032, 1.977], ["M6", 103.032, 7.377], ["M6", 103.032, 12.777], ["M6", 103.032, 18.177], ["M6", 103.032, 23.577], ["M6", 103.032, 28.977], ["M6", 103.032, 34.377], ["M6", 103.032, 39.777], ["M6", 103.032, 45.177], ["M6", 103.032, 50.577], ["M6", 103.032, 55.977], ["M6", 103.032, 61.377], ["M6", 103.032, 66.777], ["M6", 103.032, 72.177], ["M6", 108.432, 1.977], ["M6", 108.432, 7.377], ["M6", 108.432, 12.777], ["M6", 108.432, 18.177], ["M6", 108.432, 23.577], ["M6", 108.432, 28.977], ["M6", 108.432, 34.377], ["M6", 108.432, 39.777], ["M6", 108.432, 45.177], ["M6", 108.432, 50.577], ["M6", 108.432, 55.977], ["M6", 108.432, 61.377], ["M6", 108.432, 66.777], ["M6", 108.432, 72.177], ["M6", 113.832, 1.977], ["M6", 113.832, 7.377], ["M6", 113.832, 12.777], ["M6", 113.832, 18.177], ["M6", 113.832, 23.577], ["M6", 113.832, 28.977], ["M6", 113.832, 34.377], ["M6", 113.832, 39.777], ["M6", 113.832, 45.177], ["M6", 113.832, 50.577], ["M6", 113.832, 55.977], ["M6", 113.832, 61.377], ["M6", 113.832, 66.777], ["M6", 113.832, 72.177], ["M6", 119.232, 1.977], ["M6", 119.232, 7.377], ["M6", 119.232, 12.777], ["M6", 119.232, 18.177], ["M6", 119.232, 23.577], ["M6", 119.232, 28.977], ["M6", 119.232, 34.377], ["M6", 119.232, 39.777], ["M6", 119.232, 45.177], ["M6", 119.232, 50.577], ["M6", 119.232, 55.977], ["M6", 119.232, 61.377], ["M6", 119.232, 66.777], ["M6", 119.232, 72.177], ["M6", 124.632, 1.977], ["M6", 124.632, 7.377], ["M6", 124.632, 12.777], ["M6", 124.632, 18.177], ["M6", 124.632, 23.577], ["M6", 124.632, 28.977], ["M6", 124.632, 34.377], ["M6", 124.632, 39.777], ["M6", 124.632, 45.177], ["M6", 124.632, 50.577], ["M6", 124.632, 55.977], ["M6", 124.632, 61.377], ["M6", 124.632, 66.777], ["M6", 124.632, 72.177], ["M6", 130.032, 1.977], ["M6", 130.032, 7.377], ["M6", 130.032, 12.777], ["M6", 130.032, 18.177], ["M6", 130.032, 23.577], ["M6", 130.032, 28.977], ["M6", 130.032, 34.377], ["M6", 130.032, 39.777], ["M6", 130.032, 45.177], ["M6", 130.032, 50.577], ["M6", 130.032, 55.977], ["M6", 130.032, 61.377], ["M6", 130.032, 66.777], ["M6", 130.032, 72.177], ["M6", 135.432, 1.977], ["M6", 135.432, 7.377], ["M6", 135.432, 12.777], ["M6", 135.432, 18.177], ["M6", 135.432, 23.577], ["M6", 135.432, 28.977], ["M6", 135.432, 34.377], ["M6", 135.432, 39.777], ["M6", 135.432, 45.177], ["M6", 135.432, 50.577], ["M6", 135.432, 55.977], ["M6", 135.432, 61.377], ["M6", 135.432, 66.777], ["M6", 135.432, 72.177], ["M6", 140.832, 1.977], ["M6", 140.832, 7.377], ["M6", 140.832, 12.777], ["M6", 140.832, 18.177], ["M6", 140.832, 23.577], ["M6", 140.832, 28.977], ["M6", 140.832, 34.377], ["M6", 140.832, 39.777], ["M6", 140.832, 45.177], ["M6", 140.832, 50.577], ["M6", 140.832, 55.977], ["M6", 140.832, 61.377], ["M6", 140.832, 66.777], ["M6", 140.832, 72.177], ["M6", 146.232, 1.977], ["M6", 146.232, 7.377], ["M6", 146.232, 12.777], ["M6", 146.232, 18.177], ["M6", 146.232, 23.577], ["M6", 146.232, 28.977], ["M6", 146.232, 34.377], ["M6", 146.232, 39.777], ["M6", 146.232, 45.177], ["M6", 146.232, 50.577], ["M6", 146.232, 55.977], ["M6", 146.232, 61.377], ["M6", 146.232, 66.777], ["M6", 146.232, 72.177]]
+sources.VSS = [["M6", 4.968, 1.593], ["M6", 4.968, 6.993], ["M6", 4.968, 12.393], ["M6", 4.968, 17.793], ["M6", 4.968, 23.193], ["M6", 4.968, 28.593], ["M6", 4.968, 33.993], ["M6", 4.968, 39.393], ["M6", 4.968, 44.793], ["M6", 4.968, 50.193], ["M6", 4.968, 55.593], ["M6", 4.968, 60.993], ["M6", 4.968, 66.393], ["M6", 4.968, 71.793], ["M6", 10.368, 1.593], ["M6", 10.368, 6.993], ["M6", 10.368, 12.393], ["M6", 10.368, 17.793], ["M6", 10.368, 23.193], ["M6", 10.368, 28.593], ["M6", 10.368, 33.993], ["M6", 10.368, 39.393], ["M6", 10.368, 44.793], ["M6", 10.368, 50.193], ["M6", 10.368, 55.593], ["M6", 10.368, 60.993], ["M6", 10.368, 66.393], ["M6", 10.368, 71.793], ["M6", 15.768, 1.593], ["M6", 15.768, 6.993], ["M6", 15.768, 12.393], ["M6", 15.768, 17.793], ["M6", 15.768, 23.193], ["M6", 15.768, 28.593], ["M6", 15.768, 33.993], ["M6", 15.768, 39.393], ["M6", 15.768, 44.793], ["M6", 15.768, 50.193], ["M6", 15.768, 55.593], ["M6", 15.768, 60.993], ["M6", 15.768, 66.393], ["M6", 15.768, 71.793], ["M6", 21.168, 1.593], ["M6", 21.168, 6.993], ["M6", 21.168, 12.393], ["M6", 21.168, 17.793], ["M6", 21.168, 23.193], ["M6", 21.168, 28.593], ["M6", 21.168, 33.993], ["M6", 21.168, 39.393], ["M6", 21.168, 44.793], ["M6", 21.168, 50.193], ["M6", 21.168, 55.593], ["M6", 21.168, 60.993], ["M6", 21.168, 66.393], ["M6", 21.168, 71.793], ["M6", 26.568, 1.593], ["M6", 26.568, 6.993], ["M6", 26.568, 12.393], ["M6", 26.568, 17.793], ["M6", 26.568, 23.193], ["M6", 26.568, 28.593], ["M6", 26.568, 33.993], ["M6", 26.568, 39.393], ["M6", 26.568, 44.793], ["M6", 26.568, 50.193], ["M6", 26.568, 55.593], ["M6", 26.568, 60.993], ["M6", 26.568, 66.393], ["M6", 26.568, 71.793], ["M6", 31.968, 1.593], ["M6", 31.968, 6.993], ["M6", 31.968, 12.393], ["M6", 31.968, 17.793], ["M6", 31.968, 23.193], ["M6", 31.968, 28.593], ["M6", 31.968, 33.993], ["M6", 31.968, 39.393], ["M6", 31.968, 44.793], ["M6", 31.968, 50.193], ["M6", 31.968, 55.593], ["M6", 31.968, 60.993], ["M6", 31.968, 66.393], ["M6", 31.968, 71.793], ["M6", 37.368, 1.593], ["M6", 37.368, 6.993], ["M6", 37.368, 12.393], ["M6", 37.368, 17.793], ["M6", 37.368, 23.193], ["M6", 37.368, 28.593], ["M6", 37.368, 33.993], ["M6", 37.368, 39.393], ["M6", 37.368, 44.793], ["M6", 37.368, 50.193], ["M6", 37.368, 55.593], ["M6", 37.368, 60.993], ["M6", 37.368, 66.393], ["M6", 37.368, 71.793], ["M6", 42.768, 1.593], ["M6", 42.768, 6.993], ["M6", 42.768, 12.393], ["M6", 42.768, 17.793], ["M6", 42.768, 23.193], ["M6", 42.768, 28.593], ["M6", 42.768, 33.993], ["M6", 42.768, 39.393], ["M6", 42.768, 44.793], ["M6", 42.768, 50.193], ["M6", 42.768, 55.593], ["M6", 42.768, 60.993], ["M6", 42.768, 66.393], ["M6", 42.768, 71.793], ["M6", 48.168, 1.593], ["M6", 48.168, 6.993], ["M6", 48.168, 12.393], ["M6", 48.168, 17.793], ["M6", 48.168, 23.193], ["M6", 48.168, 28.593], ["M6", 48.168, 33.993], ["M6", 48.168, 39.393], ["M6", 48.168, 44.793], ["M6", 48.168, 50.193], ["M6", 48.168, 55.593], ["M6", 48.168, 60.993], ["M6", 48.168, 66.393], ["M6", 48.168, 71.793], ["M6", 53.568, 1.593], ["M6", 53.568, 6.993], ["M6", 53.568, 12.393], ["M6", 53.568, 17.793], ["M6", 53.568, 23.193], ["M6", 53.568, 28.593], ["M6", 53.568, 33.993], ["M6", 53.568, 39.393], ["M6", 53.568, 44.793], ["M6", 53.568, 50.193], ["M6", 53.568, 55.593], ["M6", 53.568, 60.993], ["M6", 53.568, 66.393], ["M6", 53.568, 71.793], ["M6", 58.968, 1.593], ["M6", 58.968, 6.993], ["M6", 58.968, 12.393], ["M6", 58.968, 17.793], ["M6", 58.968, 23.193], ["M6", 58.968, 28.593], ["M6", 58.968, 33.993], ["M6", 58.968, 39.393], ["M6", 58.968, 44.793], ["M6", 58.968, 50.193], ["M6", 58.968, 55.593], ["M6", 58.968, 60.993], ["M6", 58.968, 66.393], ["M6", 58.968, 71.793], ["M6", 64.368, 1.593], ["M6", 64.368, 6.993], ["M6", 64.368, 12.393], ["M6", 64.368, 17.793], ["M6", 64.368, 23.193], ["M6", 64.368, 28.593], ["M6", 64.368, 33.993], ["M6", 64.368, 39.393], ["M6", 64.368, 44.793], ["M6", 64.368, 50.193], ["M6", 64.368, 55.593], ["M6", 64.368, 60.993], ["M6", 64.368, 66.393], ["M6", 64.368, 71.793], ["M6", 69.768, 1.593], ["M6", 69.768, 6.993], ["M6", 69.768, 12.393], ["M6", 69.768, 17.793], ["M6", 69.768, 23.193], ["M6", 69.768, 28.593], ["M6", 69.768, 33.993], ["M6", 69.768, 39.393], ["M6", 69.768, 44.793], ["M6", 69.768, 50.193], ["M6", 69.768, 55.593], ["M6", 69.768, 60.993], ["M6", 69.768, 66.393], ["M6", 69.768, 71.793], ["M6", 75.168, 1.593], ["M6", 75.168, 6.993], ["M6", 75.168, 12.393], ["M6", 75.168, 17.793], ["M6", 75.168, 23.193], ["M6", 75.168, 28.593], ["M6", 75.168, 33.993], ["M6", 75.168, 39.393], ["M6", 75.168, 44.793], ["M6", 75.168, 50.193], ["M6", 75.168, 55.593], ["M6", 75.168, 60.993], ["M6", 75.168, 66.393], ["M6", 75.168, 71.793], ["M6", 80.568, 1.593], ["M6", 80.568, 6.993], ["M6", 80.568, 12.393], ["M6", 80.568, 17.793], ["M6", 80.568, 23.193], ["M6", 80.568, 28.593], ["M6", 80.568, 33.993], ["M6", 80.568, 39.393], ["M6", 80.568, 44.793], ["M6", 80.568, 50.193], ["M6", 80.568, 55.593], ["M6", 80.568, 60.993], ["M6", 80.568, 66.393], ["M6", 80.568, 71.793], ["M6", 85.968, 1.593], ["M6", 85.968, 6.993], ["M6", 85.968, 12.393], ["M6", 85.968, 17.793], ["M6", 85.968, 23.193], ["M6", 85.968, 28.593], ["M6", 85.968, 33.993], ["M6", 85.968, 39.393], ["M6", 85.968, 44.793], ["M6", 85.968, 50.193], ["M6", 85.968, 55.593], ["M6", 85.968, 60.993], ["M6", 85.968, 66.393], ["M6", 85.968, 71.793], ["M6", 91.368, 1.593], ["M6", 91.368, 6.993], ["M6", 91.368, 12.393], ["M6", 91.368, 17.793], ["M6", 91.368, 23.193], ["M6", 91.368, 28.593], ["M6", 91.368, 33.993], ["M6", 91.368, 39.393], ["M6", 91.368, 44.793], ["M6", 91.368, 50.193], ["M6", 91.368, 55.593], ["M6", 91.368, 60.993], ["M6", 91.368, 66.393], ["M6", 91.368, 71.793], ["M6", 96.768, 1.593], ["M6", 96.768, 6.993], ["M6", 96.768, 12.393], ["M6", 96.768, 17.793], ["M6", 96.768, 23.193], ["M6", 96.768, 28.593], ["M6", 96.768, 33.993], ["M6", 96.768, 39.393], ["M6", 96.768, 44.793], ["M6", 96.768, 50.193], ["M6", 96.768, 55.593], ["M6", 96.768, 60.993], ["M6", 96.768, 66.393], ["M6", 96.768, 71.793], ["M6", 102.168, 1.593], ["M6", 102.168, 6.993], ["M6", 102.168, 12.393], ["M6", 102.168, 17.793], ["M6", 102.168, 23.193], ["M6", 102.168, 28.593], ["M6", 102.168, 33.993], ["M6", 102.168, 39.393], ["M6", 102.168, 44.793], ["M6", 102.168, 50.193], ["M6", 102.168, 55.593], ["M6", 102.168, 60.993], ["M6", 102.168, 66.393], ["M6", 102.168, 71.793], ["M6", 107.568, 1.593], ["M6", 107.568, 6.993], ["M6", 107.568, 12.393], ["M6", 107.568, 17.793], ["M6", 107.568, 23.193], ["M6", 107.568, 28.593], ["M6", 107.568, 33.993], ["M6", 107.568, 39.393], ["M6", 107.568, 44.793], ["M6", 107.568, 50.193], ["M6", 107.568, 55.593], ["M6", 107.568, 60.993], ["M6", 107.568, 66.393], ["M6", 107.568, 71.793], ["M6", 112.968, 1.593], ["M6", 112.968, 6.993], ["M6", 112.968, 12.393], ["M6", 112.968, 17.793], ["M6", 112.968, 23.193], ["M6", 112.968, 28.593], ["M6", 112.968, 33.993], ["M6", 112.968, 39.393], ["M6", 112.968, 44.793], ["M6", 112.968, 50.193], ["M6", 112.968, 55.593], ["M6", 112.968, 60.993], ["M6", 112.968, 66.393], ["M6", 112.968, 71.793], ["M6", 118.368, 1.593], ["M6", 118.368, 6.993], ["M6", 118.368, 12.393], ["M6", 118.368, 17.793], ["M6", 118.368, 23.193], ["M6", 118.368, 28.593], ["M6", 118.368, 33.993], ["M6", 118.368, 39.393], ["M6", 118.368, 44.793], ["M6", 118.368, 50.193], ["M6", 118.368, 55.593], ["M6", 118.368, 60.993], ["M6", 118.368, 66.393], ["M6", 118.368, 71.793], ["M6", 123.768, 1.593], ["M6", 123.768, 6.993], ["M6", 123.768, 12.393], ["M6", 123.768, 17.793], ["M6", 123.768, 23.193], ["M6", 123.768, 28.593], ["M6", 123.768, 33.993], ["M6", 123.768, 39.393], ["M6", 123.768, 44.793], ["M6", 123.768, 50.193], ["M6", 123.768, 55.593], ["M6", 123.768, 60.993], ["M6", 123.768, 66.393], ["M6", 123.768, 71.793], ["M6", 129.168, 1.593], ["M6", 129.168, 6.993], ["M6", 129.168, 12.393], ["M6", 129.168, 17.793], ["M6", 129.168, 23.193], ["M6", 129.168, 28.593], ["M6", 129.168, 33.993], ["M6", 129.168, 39.393], ["M6", 129.168, 44.793], ["M6", 129.168, 50.193], ["M6", 129.168, 55.593], ["M6", 129.168, 60.993], ["M6", 129.168, 66.393], ["M6", 129.168, 71.793], ["M6", 134.568, 1.593], ["M6", 134.568, 6.993], ["M6", 134.568, 12.393], ["M6", 134.568, 17.793], ["M6", 134.568, 23.193], ["M6", 134.568, 28.593], ["M6", 134.568, 33.993], ["M6", 134.568, 39.393], ["M6", 134.568, 44.793], ["M6", 134.568, 50.193], ["M6", 134.568, 55.593], ["M6", 134.568, 60.993], ["M6", 134.568, 66.393], ["M6", 134.568, 71.793], ["M6", 139.968, 1.593], ["M6", 139.968, 6.993], ["M6", 139.968, 12.393], ["M6", 139.968, 17.793], ["M6", 139.968, 23.193], ["M6", 139.968, 28.593], ["M6", 139.968, 33.993], ["M6", 139.968, 39.393], ["M6", 139.968, 44.793], ["M6", 139.968, 50.193], ["M6", 139.968, 55.593], ["M6", 139.968, 60.993], ["M6", 139.968, 66.393], ["M6", 139.968, 71.793], ["M6", 145.368, 1.593], ["M6", 145.368, 6.993], ["M6", 145.368, 12.393], ["M6", 145.368, 17.793], ["M6", 145.368, 23.193], ["M6", 145.368, 28.593], ["M6", 145.368, 33.993], ["M6", 145.368, 39.393], ["M6", 145.368, 44.793], ["M6", 145.368, 50.193], ["M6", 145.368, 55.593], ["M6", 145.368, 60.993], ["M6", 145.368, 66.393], ["M6", 145.368, 71.793]]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -25,8 +25,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # Each partition's supply pins are its M6 straps. Over the partitions the M7 straps stand twice as dense as in
-# the core grid, so every M6 strap has a via stack each 5.4 um, where top wiring on M7 is light.
+# the core grid, so every M6 strap has a via stack each 5.4 um, where top wiring on M7 is light. One VSS and one
+# VDD strap straddle the partition's centre line, over the loop logic, where the current is densest.
 define_pdn_grid -name partitions -macro -cells $::env(PARTITION_MASTER) -halo {1 1 1 1} -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 4.968
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
