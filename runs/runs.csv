@@ -24,3 +24,4 @@ p11_scan_ports,6_final,50.6,0.0,8.1,0,0,5299.8
 s03_partition_signoff,signoff,53.4,0.0,6.6,0,0,5299.8
 t10_scan_ports_and_port_buffers,6_final,5.9,0.0,10.1,0,0,
 t11_eco_margin,6_final,41.6,0.0,10.2,0,0,
+t12_top_grid,6_final,40.5,0.0,10.4,0,0,

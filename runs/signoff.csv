@@ -19,16 +19,16 @@ voq_top-base,bench_decision_latency_cycles,6
 voq_top-base,bench_decisions_per_cycle,8
 voq_top-base,bench_departures_per_cycle,8
 voq_top-base,bench_occupancy_lag_cycles,5
-voq_top-base,cell_area_um2,6836.05
+voq_top-base,cell_area_um2,6827.49
 voq_top-base,core_area_um2,154318
 voq_top-base,die_area_um2,156409
-voq_top-base,excepted_endpoints,552
+voq_top-base,excepted_endpoints,358
 voq_top-base,exceptions,16
-voq_top-base,hold_slack_ns,0.01004
+voq_top-base,hold_slack_ns,0.010114
 voq_top-base,max_delays_ns,1
 voq_top-base,period_ns,1.111
-voq_top-base,power_mw,353.521
-voq_top-base,setup_slack_ns,0.018511
-voq_top-base,synth_cells,26551
-voq_top-base,timed_endpoints,20359
-voq_top-base,wire_length_um,872071
+voq_top-base,power_mw,353.72
+voq_top-base,setup_slack_ns,0.040548
+voq_top-base,synth_cells,26437
+voq_top-base,timed_endpoints,20353
+voq_top-base,wire_length_um,831889
