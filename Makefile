@@ -273,7 +273,7 @@ ci:
 PARTITION_CPUS         = 0-7
 PARTITION_ROUTE_CONFIG = flow/partition/route.mk
 PARTITION_ROUTE_COMMON = $(PARTITION_COMMON) $(PARTITION_ROUTE_CONFIG) flow/partition/pin_access.tcl flow/common/parasitics_tree.tcl
-PARTITION_CTS_HOOKS    = flow/common/clock_tree.tcl flow/common/clock_tree_repair.tcl $(PARTITION_SDC)
+PARTITION_CTS_HOOKS    = flow/common/clock_tree.tcl flow/common/clock_tree_repair.tcl flow/top/port_buffers.tcl $(PARTITION_SDC)
 PARTITION_CTS_VIEWS    = $(PARTITION)/cts_views
 PARTITION_ROUTED_VIEWS = $(PARTITION)/routed_views
 PARTITION_STAGE        = taskset -c $(PARTITION_CPUS) $(STAGE)

@@ -14,6 +14,12 @@ estimate_parasitics -placement
 # REPAIR
 repair_design_helper
 repair_timing_helper
+
+# Repair may fold an input's own buffer into the logic behind it. A level that names a port-buffer hook
+# gets those buffers back before legalizing.
+if {[info exists ::env(CTS_PORT_BUFFER_TCL)]} {
+  source $::env(CTS_PORT_BUFFER_TCL)
+}
 detailed_placement
 check_placement -verbose
 

@@ -19,6 +19,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/clock_tree_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
+# The top's port-buffer hook serves the partition too, after the repair that follows the tree.
+export CTS_PORT_BUFFER_TCL    = $(abspath $(PARTITION_DIR)/../top/port_buffers.tcl)
+export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_L
 
 # ROUTING
 # The register files' pins lie on the M4 tracks (see macros.tcl) and are reached along them alone.
