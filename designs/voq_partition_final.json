@@ -42,10 +42,10 @@
       "+test=fabric_reset",
       "+test=same_voq",
       "+test=coalesce",
-      "+test=age_counter",
-      "+test=registers",
+      "+test=age_counter,registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ecn_threshold,ecn_slope,lfsr,ecn_congestion,ecn_registers"
     ]
   },
   "spec": "doc/specification.rst",
