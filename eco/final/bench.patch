@@ -212,7 +212,7 @@ diff -ruN a/model/voq_partition_model.sv b/model/voq_partition_model.sv
    endclass
 diff -ruN a/tb/voq_top_tb.sv b/tb/voq_top_tb.sv
 --- a/tb/voq_top_tb.sv	2026-12-21 04:22:17.254408759 +0000
-+++ b/tb/voq_top_tb.sv	2026-12-21 04:22:17.266892294 +0000
++++ b/tb/voq_top_tb.sv	2026-12-21 04:30:03.767857963 +0000
 @@ -203,6 +203,10 @@
    } decision_t;
    int          accept_fifo [8][$];
@@ -498,6 +498,24 @@ diff -ruN a/tb/voq_top_tb.sv b/tb/voq_top_tb.sv
      for (int k = 0; k < 8; k++)
        if (ready_low_cycles[k] > 0) $display("INFO pipe %0d depK_ready low in %0d cycles of the window", k, ready_low_cycles[k]);
      $display("FIGURE decisions_per_cycle %0.3f", decisions);
+@@ -1682,7 +1844,7 @@
+     fabric_reset_pulse(16, 0.7, 0.5);
+     if (decisions_seen() <= decisions) mismatch("no decision during a fabric reset in mid-traffic");
+     reg_read(18'h00000, data, EXPECT_OKAY);
+-    expect_value("ID after a fabric reset in mid-traffic", data, 32'h564F_5100);
++    expect_value("ID after a fabric reset in mid-traffic", data, 32'h564F_5101);
+ 
+     phase = "R4 fabric reset mid-access";
+     for (int iteration = 0; iteration < 16; iteration++) begin
+@@ -1799,7 +1961,7 @@
+     expect_value("CONG_THRESH[7] written after the fabric reset", data, 32'h0000_8AB0);
+     reg_read(pipe_addr(5, 2 * 33), data, EXPECT_OKAY);
+     reg_read(18'h00000, data, EXPECT_OKAY);
+-    expect_value("ID after the fabric reset", data, 32'h564F_5100);
++    expect_value("ID after the fabric reset", data, 32'h564F_5101);
+     rotate_count[0] = 0;
+     cycles(40);
+     expect_value("fabric_clk edges checked after an edge in reset", reset_edges_checked, reset_low_edges);
 @@ -2268,7 +2430,7 @@
  
      phase = "top registers";
