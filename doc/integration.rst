@@ -8,10 +8,18 @@ scheduler on the north edge, and the register fabric and test on the south edge.
 Ports, formats, registers and cycle rules are in the interface note (Ouray-VOQ
 interface).
 
+Two revisions are delivered. The base revision ties the decision word's mark bit to 0
+and never gives reason 3. The final revision adds ECN marking and probabilistic early
+drop, with the ECN registers of each partition (interface note, partition registers)
+and revision 1 in the ID register's low byte. Both have the same outline, pins, macro
+placements, power grid, clocks, port budgets and latencies, so the same floorplan of
+the chip serves either.
+
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of the base revision in ``build/handoff/base``.
+``make handoff`` gathers the views of the base revision in ``build/handoff/base``, and
+``make final-handoff`` those of the final revision in ``build/handoff/final``.
 
 .. list-table::
    :header-rows: 1
@@ -90,11 +98,12 @@ stacks. The figures of both are in the README, by run.
 Known limits of this delivery
 -----------------------------
 
-- The partition is signed off (run s03). The top passes every check of its whole
-  sign-off run but the static IR drop (run s04), which the own check stands in for,
-  so the top is not signed off.
-- The own IR check gives every via stack the same current and treats the bumps as
-  ideal sources, with no bump or package resistance.
+- The sign-off status of each revision is in the README, with the runs that gave it.
 - The register files have a typical view only, so their paths carry a 10% derate
   and their power rests on their Liberty clock energy and the specification's 3 mW.
-- The final revision (ECN marking and early drop) is not part of this delivery.
+- The IR checks treat the bumps as ideal sources, with no bump or package resistance.
+- The ECN registers of a partition take effect for arrivals accepted at the partition
+  at the edge that samples the register bus's request or later. Seen from the AHB pins
+  that edge is not fixed, because each access crosses from ``fabric_clk`` to
+  ``core_clk``, so software that needs a clean change of profile stops the class's
+  traffic around the write.

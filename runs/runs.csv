@@ -25,3 +25,5 @@ s03_partition_signoff,signoff,53.4,0.0,6.6,0,0,5299.8
 t10_scan_ports_and_port_buffers,6_final,5.9,0.0,10.1,0,0,
 t11_eco_margin,6_final,41.6,0.0,10.2,0,0,
 t12_top_grid,6_final,40.5,0.0,10.4,0,0,
+f03_final_partition,6_final,58.1,0.0,7.5,0,0,
+f04_final_top,6_final,25.9,0.0,7.9,0,0,
