@@ -649,10 +649,12 @@ ROUTED_CHECKS = CHECK_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v CHECK_TOP
 	CHECK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	CHECK_PARTITION_LEF=$(PARTITION_ROUTED_VIEWS)/voq_partition.lef
 
+# make signoff runs the base and then the final revision; make final-signoff the final alone.
 signoff: gds-partition routed-views-partition gds-eco-top
 	signoff run $(PARTITION_SIGNOFF) -D revision=$(REVISION) --record
 	signoff run $(TOP_SIGNOFF) -D revision=$(REVISION) -D views=routed_views --record
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS)
+	$(if $(SOURCE),,$(MAKE) --no-print-directory final-signoff)
 
 # The own checks alone on the routed layouts, as the sign-off target runs them.
 own-checks-routed: gds-partition routed-views-partition gds-eco-top

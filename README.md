@@ -96,7 +96,7 @@ for the final revision, from a copy of the RTL, model and bench with the patches
 | `make gds-partition`, `make gds-eco-top` | clock tree, routing, the top's ECO and the GDS of each level |
 | `make power-sources` | the feed points of both IR-drop checks, written into the sign-off configurations |
 | `make own-checks-routed` | scan shift, reset from X, SLVT share, flat timing, floorplan targets, the top's IR drop and, for the final, the DEF comparison with the base, on the routed layouts |
-| `make signoff`, `make final-signoff` | both levels to GDS, a whole sign-off run of each, and the own checks on the routed netlists |
+| `make signoff` | both levels of both revisions to GDS, a whole sign-off run of each, and the own checks on the routed netlists (`make final-signoff` runs the final alone) |
 | `make handoff`, `make final-handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and timing reports of both levels in `build/handoff/base` and `build/handoff/final` |
 | `make images` | the layout pictures |
 
