@@ -17,8 +17,9 @@ decision pins on the east edge and every other pin on the north edge.
 
 ## Status
 
-**Release 1.0** is this commit, the one that adds this section; its sign-off runs were made at the commits
-named below, and the later commits change only records and documents. Figures name the run that made them;
+**Release 1.0** is commit `cd93783`. Its sign-off runs were made at the commits named below; the commits
+between them and the release change only records, documents and the make target that chains both
+revisions' sign-off. Figures name the run that made them;
 `runs/` holds a record of each, and `runs/signoff.csv` the figures that the sign-off runs recorded.
 
 - **Base revision: signed off at both levels.** One `make signoff` on a clean clone of commit `c064210`
