@@ -11,6 +11,9 @@ layout = tools/layout.sh $(1) $(2) $(3)
 # $(call equivalence,FOLDER,TOP,NETLIST,STAGES,RTL)
 equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
 
+# $(call equivalence_top,FOLDER,TOP,NETLIST,STAGES,BLOCK VIEWS,RTL): free registers, then register by register
+equivalence_top = tools/eqcheck_top.sh $(1) $(2) $(3) $(4) "$(5)" $(6)
+
 # NETLIST FROM A DATABASE
 # $(call write_netlist,ODB,NETLIST)
 write_netlist = ODB=$(1) NETLIST=$(2) /usr/local/bin/laypnr -exit tools/write_netlist.tcl > $(2).log 2>&1
