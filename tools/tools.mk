@@ -34,3 +34,7 @@ timing_session = /usr/local/bin/laypnr -threads 4 -exit $(1)
 # REPAIR SETTINGS
 # Options of the router's own, which the top's placement hook reads once.
 export REPAIR_SETTINGS = $(abspath tools/repair_settings.tcl)
+
+# LAYERS OF THE LONG NETS
+# The router's own layer ranges for the nets that the top's placement hook lists.
+export NET_LAYER_SETTINGS = $(abspath tools/net_layers.tcl)
