@@ -81,7 +81,7 @@ TOP_MACRO_HOOKS     = flow/top/floorplan.mk flow/top/macros.tcl flow/top/floorpl
 TOP_TAP_HOOKS       = flow/top/floorplan.mk flow/common/tapcell.tcl
 TOP_PDN_HOOKS       = flow/top/floorplan.mk flow/top/pdn.tcl flow/common/check_supplies.tcl
 TOP_SCAN_HOOKS      = flow/top/place.mk flow/top/scan_stitch.tcl
-TOP_PLACE_HOOKS     = flow/top/place.mk flow/top/long_nets.tcl flow/common/check_constraints.tcl tools/repair_settings.tcl
+TOP_PLACE_HOOKS     = flow/top/place.mk flow/top/long_nets.tcl flow/common/check_constraints.tcl tools/repair_settings.tcl tools/net_layers.tcl
 TOP_RESIZE_HOOKS    = flow/top/place.mk flow/top/release.tcl flow/top/repair.tcl flow/top/port_buffers.tcl
 TOP_DETAIL_HOOKS    = flow/top/place.mk flow/common/check_placement.tcl flow/common/check_macros.tcl
 
@@ -152,6 +152,13 @@ equivalence-partition: place-partition
 	$(call write_netlist,$(PARTITION_RESULTS)/3_place.odb,$(PARTITION)/voq_partition.placed.v)
 	$(call equivalence,$(PARTITION)/equivalence,voq_partition,$(PARTITION)/voq_partition.placed.v,$(PARTITION)/synth/stages,$(PARTITION_RTL))
 	tail -1 $(PARTITION)/equivalence/run.log
+
+# The top's synthesized netlist against its RTL, the partitions compared at their pins: once with registers
+# free and once register by register.
+equivalence-top: synth-top
+	$(call equivalence_top,$(TOP)/equivalence,voq_top,$(TOP_NETLIST),$(TOP)/synth/stages,$(TOP_BLOCKS),$(TOP_RTL))
+
+.PHONY: equivalence-top
 
 # The placed DEF that sign-off's early run reads.
 early-partition: place-partition
@@ -253,6 +260,16 @@ images: place-partition place-top
 	  WIDTH=780 AREA="0 600 193.32 766.26" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(IMAGES)/voq_top_placed.log 2>&1
 	ls -l $(IMAGES)/*.png
 
+# The routed top, whole die, from the final stage of its ECO: partitions, channels, the east spine and both
+# bands. Supplies are left out, so that the signal layers over the partitions show.
+images-routed: gds-eco-top
+	mkdir -p $(IMAGES)
+	DEF=$(TOP_ECO_RESULTS)/6_final.def LEFS="$(TECH_LEFS) $(TOP_ROUTE_VIEWS)/voq_partition.lef" IMAGE=$(IMAGES)/voq_top_routed.png \
+	  WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(IMAGES)/voq_top_routed.log 2>&1
+	ls -l $(IMAGES)/voq_top_routed.png
+
+.PHONY: images-routed
+
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks at both levels, both levels through placement, the partition's equivalence,
 # sign-off's early run on both placed DEFs, and the floorplan checks of both levels. The final revision adds its
@@ -266,6 +283,11 @@ CI_STEPS = function-partition function-top synth-partition place-partition equiv
 ci:
 	CI_STEPS="$(CI_STEPS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) PARTITION_EARLY_DEF=$(PARTITION)/voq_partition.placed.def TOP_EARLY_DEF=$(TOP_RESULTS)/3_place.def \
 	  scripts/ci.sh
+
+# EXTRACTION WITH VIA RESISTANCE
+# $(call extract,LEFS,STEM) reads STEM.def and writes STEM_vias.spef (see flow/common/extract.tcl).
+extract = LEFS='"$(1)"' DEF=$(2).def SPEF=$(2)_vias.spef RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -no_splash -threads 4 -exit flow/common/extract.tcl '>' $(2)_vias.log '2>&1'
 
 # PARTITION CLOCK TREE AND ROUTING
 # Each stage keeps its database and a DEF, and runs again only when the content of its inputs changes. The
@@ -323,6 +345,9 @@ gds-partition: route-partition
 	$(PARTITION_STAGE) $(PARTITION_RESULTS)/6_final.gds.stamp $(PARTITION_RESULTS)/6_final.gds \
 	  $(PARTITION_RESULTS)/6_final.def $(PARTITION_ROUTE_COMMON) -- \
 	  $(call partition_steps,gds)
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/6_final_vias.stamp $(PARTITION_RESULTS)/6_final_vias.spef \
+	  $(PARTITION_RESULTS)/6_final.def flow/common/extract.tcl -- \
+	  $(call extract,$(TECH_LEFS) $(PLATFORM_LEF)/fakeregfile_128x64.lef,$(PARTITION_RESULTS)/6_final)
 	REPORT_STAGE=6_final $(call layout_script,$(PARTITION_ROUTE_CONFIG),$(PARTITION),flow/common/report_stage_timing.tcl) \
 	  > $(PARTITION)/final_timing.log 2>&1
 	head -4 $(PARTITION_REPORTS)/6_final_corners.rpt
@@ -333,7 +358,8 @@ partition_views = mkdir -p $(2) && \
 	grep -hv set_driving_cell $(PARTITION_SDC) $(PARTITION_SCAN) > $(2)/views.sdc && \
 	for corner in slow fast typical; do \
 	  $(PARTITION_STAGE) $(2)/$$corner.stamp $(2)/voq_partition_$$corner.lib \
-	    $(PARTITION_RESULTS)/$(1).odb $(wildcard $(PARTITION_RESULTS)/$(1).spef) $(2)/views.sdc flow/common/write_routed_views.tcl -- \
+	    $(PARTITION_RESULTS)/$(1).odb $(wildcard $(PARTITION_RESULTS)/$(1).spef $(PARTITION_RESULTS)/$(1)_vias.spef) $(2)/views.sdc \
+	    flow/common/write_routed_views.tcl -- \
 	    VIEW_CORNER=$$corner VIEW_STAGE=$(1) VIEW_SDC=$(abspath $(2))/views.sdc VIEW_FOLDER=$(abspath $(2)) \
 	    $(call layout_script,$(PARTITION_ROUTE_CONFIG),$(PARTITION),flow/common/write_routed_views.tcl) '>' $(2)/$$corner.log '2>&1' || exit 1; \
 	done
@@ -424,9 +450,28 @@ gds-eco-top: eco-top gds-partition
 	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final.gds.stamp $(TOP_ECO_RESULTS)/6_final.gds \
 	  $(TOP_ECO_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(TOP_ROUTE_COMMON) -- \
 	  $(TOP_ROUTE_ENV) $(call top_eco_steps,gds)
+	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final_vias.stamp $(TOP_ECO_RESULTS)/6_final_vias.spef \
+	  $(TOP_ECO_RESULTS)/6_final.def $(TOP_ROUTE_VIEWS)/voq_partition.lef flow/common/extract.tcl -- \
+	  $(call extract,$(TECH_LEFS) $(TOP_ROUTE_VIEWS)/voq_partition.lef,$(TOP_ECO_RESULTS)/6_final)
 	$(TOP_ROUTE_ENV) REPORT_STAGE=6_final $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/common/report_stage_timing.tcl) \
 	  > $(TOP_ECO)/final_timing.log 2>&1
 	head -4 $(TOP_ECO_REPORTS)/6_final_corners.rpt
+
+# DEPARTURE LANES
+# Worst slack of each pipe's departure paths on the final top, with the flow's parasitics or, given
+# LANE_SPEF, with another extraction such as sign-off's, and on the top at global routing.
+LANE_SPEF ?=
+lanes = $(TOP_ROUTE_ENV) REPORT_STAGE=$(2) LANE_SPEF=$(abspath $(LANE_SPEF)) LANE_REPORT=$(abspath $(1))/departure_lanes_$(2).rpt \
+	  $(call layout_script,$(TOP_ROUTE_CONFIG),$(1),flow/top/report_lanes.tcl) > $(1)/departure_lanes_$(2).log 2>&1 && \
+	  cat $(1)/departure_lanes_$(2).rpt
+
+departure-lanes:
+	$(call lanes,$(TOP_ECO),6_final)
+
+departure-lanes-grt:
+	$(call lanes,$(TOP),5_1_grt)
+
+.PHONY: departure-lanes departure-lanes-grt
 
 # FEED POINTS OF THE IR-DROP CHECKS
 # The top is fed from bumps on a 40 um pitch for each rail, with 16 um pads, and each partition at the via
@@ -676,7 +721,7 @@ routed-views-top: gds-eco-top
 	grep -hv set_driving_cell $(TOP_SDC) $(TOP_SCAN) > $(TOP_ROUTED_VIEWS)/views.sdc
 	for corner in slow fast typical; do \
 	  $(TOP_STAGE) $(TOP_ROUTED_VIEWS)/$$corner.stamp $(TOP_ROUTED_VIEWS)/voq_top_$$corner.lib \
-	    $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ROUTED_VIEWS)/views.sdc flow/common/write_routed_views.tcl -- \
+	    $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final_vias.spef $(TOP_ROUTED_VIEWS)/views.sdc flow/common/write_routed_views.tcl -- \
 	    $(TOP_ROUTE_ENV) "TYPICAL_LIB_FILES=\"$(TOP_TYPICAL_LIBS)\"" \
 	    VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_SDC=$(abspath $(TOP_ROUTED_VIEWS))/views.sdc \
 	    VIEW_FOLDER=$(abspath $(TOP_ROUTED_VIEWS)) \
@@ -689,12 +734,12 @@ handoff: gds-partition routed-views-partition gds-eco-top routed-views-top
 	mkdir -p $(HANDOFF)/voq_partition $(HANDOFF)/voq_top
 	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/voq_partition/voq_partition.gds
 	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/voq_partition/voq_partition.v
-	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/voq_partition/voq_partition.spef
+	cp $(PARTITION_RESULTS)/6_final_vias.spef $(HANDOFF)/voq_partition/voq_partition.spef
 	cp $(PARTITION_ROUTED_VIEWS)/voq_partition.lef $(PARTITION_ROUTED_VIEWS)/voq_partition_*.lib $(HANDOFF)/voq_partition/
 	cp constraints/voq_partition_func.sdc constraints/voq_partition_shift.sdc constraints/voq_partition_scan.sdc $(HANDOFF)/voq_partition/
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/voq_top/voq_top.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/voq_top/voq_top.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/voq_top/voq_top.spef
+	cp $(TOP_ECO_RESULTS)/6_final_vias.spef $(HANDOFF)/voq_top/voq_top.spef
 	cp $(TOP_ROUTED_VIEWS)/voq_top.lef $(TOP_ROUTED_VIEWS)/voq_top_*.lib $(HANDOFF)/voq_top/
 	cp constraints/voq_top_func.sdc constraints/voq_top_shift.sdc constraints/voq_top_scan.sdc $(HANDOFF)/voq_top/
 	cp $(PARTITION_REPORTS)/6_final_corners.rpt $(HANDOFF)/voq_partition/voq_partition_timing.rpt

@@ -362,7 +362,9 @@ Departure skid buffers
 
 Each pipe's departures are registered once in a two-entry skid buffer beside the
 north pins, so the 555 ps input budget covers only the pin and the partition gets a
-whole cycle. The buffer presents its oldest entry to the partition, which takes it
+whole cycle. Each buffer stands at the foot of the north band, right under its own
+pins, so the pins of pipes 4 to 7 at the east end of the edge feed buffers at the top
+of the spine, and their lanes run straight down it. The buffer presents its oldest entry to the partition, which takes it
 when ``dep_ready`` is high. ``depK_ready`` is registered from the buffer's fill
 level, then gated with the partition's ``init_done`` registered in the north band
 and with a copy of the partition's reset register placed there. ``init_done``
@@ -579,7 +581,8 @@ with 11.88 um channels between them. Its die is 204.12 x 766.26 um.
        the clock trunk and the vertical broadcast wires
    * - north band
      - 59.4
-     - credit tracker and skid buffers
+     - credit tracker, and the skid buffers in a 5.4 um strip along its foot, each under
+       its own pins
    * - south band
      - 8.1
      - AHB-Lite slave and test logic

@@ -1,10 +1,14 @@
 # STAGE TIMING
 # The stage's database with propagated clocks, at each corner, with the scan enable held low as in the
-# functional mode. Global routes give the parasitics where they exist, the extracted SPEF after the final stage.
+# functional mode. Global routes give the parasitics where they exist, the extracted SPEF after the final
+# stage, from the extraction with via resistance where it was run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE)_vias.spef
+if {![file exists $spef]} {
+  set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+}
 if {[file exists $spef]} {
   read_spef $spef
 } elseif {[grt::have_routes]} {

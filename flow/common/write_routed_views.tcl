@@ -10,7 +10,9 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-if {[file exists $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef]} {
+if {[file exists $::env(RESULTS_DIR)/$::env(VIEW_STAGE)_vias.spef]} {
+  read_spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE)_vias.spef
+} elseif {[file exists $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef]} {
   read_spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
 } else {
   estimate_parasitics -placement

@@ -5,14 +5,21 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# ASAP7 has one set of extraction rules, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_before_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# The layout leaves as DEF for the extraction with via resistance (flow/common/extract.tcl), whose
+# figures match sign-off's. ASAP7 has one set of extraction rules, so both corners read the same file.
+proc extract {name} {
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  exec env LEFS=$lefs DEF=$def SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
+    openroad -no_splash -threads 4 -exit $::env(COMMON_DIR)/extract.tcl > $::env(LOG_DIR)/$name.extract.log 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+
+extract 5_route_before_eco
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -84,11 +91,7 @@ repair_round $::env(ECO_SETUP_MARGIN)
 # SECOND ROUND
 # Wires of the new cells can leave a path short again. The routed result is extracted anew, and a second
 # round with twice the margin runs only where setup still misses.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+extract 5_route_first_round
 set worst [worst_slack -max]
 utl::info FLW 232 "worst setup slack after the first round [format %.1f $worst] ps"
 if {$worst < 0} {

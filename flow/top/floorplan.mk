@@ -6,6 +6,7 @@ export DIE_AREA  = 0 0 204.12 766.26
 export CORE_AREA = 1.08 1.08 203.04 765.18
 
 export SOUTH_BAND        = 8.1
+export SKID_STRIP        = 5.4
 export PARTITION_CHANNEL = 11.88
 export WEST_MARGIN       = 15.12
 

@@ -38,7 +38,11 @@ foreach net [$block getNets] {
     incr spread
   }
 }
-set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets [dict keys $nets]]
+
+# LAYER RANGE
+global long_nets
+set long_nets [dict keys $nets]
+source $::env(NET_LAYER_SETTINGS)
 utl::info FLW 170 "[dict size $nets] nets routed on $::env(LONG_NET_LAYERS), $spread of them between the top's own cells"
 
 # REPAIR SETTINGS

@@ -86,11 +86,28 @@ proc define_region {name box patterns {ports {}} {except {}}} {
 }
 
 # Instance names keep the escaped brackets of the netlist, as in pipe_rst_n\[0\].
-# Each skid buffer's register of init_done stays free, so that it can stand between its partition and
-# the north pins and split the wire from pipe 7 into two halves.
-define_region north_band [list [$core xMin] [expr {[$north yMax] + $halo}] [$core xMax] [$core yMax]] \
-  [list u_credit_tracker.* g_pipe*.u_departure_buffer.* skid_rst_n* "pipe_rst_n?\\\[0?\\\]*"] {dep*_ready} \
-  {*.init_seen*}
+# Each pipe's skid buffer stands in a strip along the foot of the north band, right under its own north
+# pins. Left to the whole band, the placer spread them over its width, and the lane of pipe 7 ran from
+# its pins at the east end to a read select at the west end and back again. The register of init_done
+# stays free, so that it can stand between its partition and the north pins.
+set band_foot [expr {[$north yMax] + $halo}]
+set strip_top [expr {$band_foot + [ord::microns_to_dbu $::env(SKID_STRIP)]}]
+for {set pipe 0} {$pipe < [dict size $partitions]} {incr pipe} {
+  set left {}
+  set right {}
+  foreach term [$block getBTerms] {
+    if {![string match "dep${pipe}_*" [$term getName]]} continue
+    set box [$term getBBox]
+    set left [expr {$left eq {} ? [$box xMin] : min($left, [$box xMin])}]
+    set right [expr {$right eq {} ? [$box xMax] : max($right, [$box xMax])}]
+  }
+  define_region skid_$pipe [list $left $band_foot $right $strip_top] \
+    [list "g_pipe?\\\[$pipe?\\\].u_departure_buffer.*" "skid_rst_n?\\\[$pipe?\\\]*"] [list dep${pipe}_ready] \
+    {*.init_seen*}
+}
+
+define_region north_band [list [$core xMin] $strip_top [$core xMax] [$core yMax]] \
+  [list u_credit_tracker.* "pipe_rst_n?\\\[0?\\\]*"]
 
 define_region south_band [list [$core xMin] [$core yMin] [$core xMax] [expr {[$south yMin] - $halo}]] \
   {u_ahb_slave.*} {ahb_*}

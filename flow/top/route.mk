@@ -30,10 +30,10 @@ export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # REPAIR ON THE ROUTED TOP
-# Setup is repaired on the extracted layout with a margin, because the new cells' wires are routed after it
-# and sign-off's own extraction read the departure paths to pipe 7 23 ps slower than the flow's. Hold keeps
-# a smaller margin than before routing, since the parasitics are now extracted. At 10 ps the repair added
-# 448 buffers for ends that met hold by 9.8 ps.
+# Setup is repaired on the layout as sign-off extracts it, vias included (flow/common/extract.tcl), with a
+# margin for the wires of the new cells, which are routed after it. Hold keeps a smaller margin than before
+# routing, since the parasitics are now extracted. At 10 ps the repair added 448 buffers for ends that met
+# hold by 9.8 ps.
 export ECO_SETUP_MARGIN       = 40
 export ECO_HOLD_MARGIN        = 5
 
