@@ -271,18 +271,28 @@ images-routed: gds-eco-top
 .PHONY: images-routed
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks at both levels, both levels through placement, the partition's equivalence,
-# sign-off's early run on both placed DEFs, and the floorplan checks of both levels. The final revision adds its
-# function checks at both levels and its partition through placement, equivalence and the floorplan check.
+# The sign-off command's function checks at both levels, both levels through placement, the equivalence of the
+# placed partition and the synthesized top, sign-off's early run on both placed DEFs, and the floorplan checks of
+# both levels. The final revision adds its function checks at both levels, its partition through placement,
+# equivalence and the floorplan check, and its top's equivalence.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = function-partition function-top synth-partition place-partition equivalence-partition early-partition check-floorplan check-floorplan-fails \
-	views-partition synth-top place-top early-top check-top-floorplan check-top-floorplan-fails \
+	views-partition synth-top equivalence-top place-top early-top check-top-floorplan check-top-floorplan-fails \
 	final-source function-partition-final function-top-final final-place-partition final-equivalence-partition early-partition-final final-check-floorplan \
-	compare-def-fails
+	compare-def-fails final-equivalence-top
+
+# The steps run in groups side by side, each on its own cores: both layouts with their early runs, each top's
+# function checks, and those of both partitions one after the other. The layout tools run eight threads on the
+# three cores they are given, which slows only their own group.
+CI_LAYOUT_CPUS    = 0-2
+CI_TOP_FINAL_CPUS = 3-6
+CI_TOP_BASE_CPUS  = 7-10
+CI_PARTITION_CPUS = 11-14
 
 ci:
 	CI_STEPS="$(CI_STEPS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) PARTITION_EARLY_DEF=$(PARTITION)/voq_partition.placed.def TOP_EARLY_DEF=$(TOP_RESULTS)/3_place.def \
-	  scripts/ci.sh
+	  CI_LAYOUT_CPUS=$(CI_LAYOUT_CPUS) CI_TOP_FINAL_CPUS=$(CI_TOP_FINAL_CPUS) CI_TOP_BASE_CPUS=$(CI_TOP_BASE_CPUS) \
+	  CI_PARTITION_CPUS=$(CI_PARTITION_CPUS) scripts/ci.sh
 
 # EXTRACTION WITH VIA RESISTANCE
 # $(call extract,LEFS,STEM) reads STEM.def and writes STEM_vias.spef (see flow/common/extract.tcl).
@@ -677,7 +687,7 @@ compare-def-fails:
 
 # ALL OWN CHECKS
 # Each check runs whatever the others give, and its log stays in build/own_checks.
-OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets top-ir $(if $(SOURCE),compare-def)
+OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets top-ir equivalence-top $(if $(SOURCE),compare-def)
 
 own-checks:
 	@mkdir -p $(OWN); failed=0; for check in $(OWN_CHECKS); do \
@@ -691,7 +701,7 @@ own-checks:
 # (the partition first, since the top's run asks for its pass), and the own checks on the routed netlists.
 ROUTED_CHECKS = CHECK_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v \
 	CHECK_PARTITION_DEF=$(PARTITION_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def \
-	CHECK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	CHECK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final_vias.spef CHECK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final_vias.spef \
 	CHECK_PARTITION_LEF=$(PARTITION_ROUTED_VIEWS)/voq_partition.lef
 
 # make signoff runs the base and then the final revision; make final-signoff the final alone.
