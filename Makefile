@@ -265,7 +265,7 @@ images: place-partition place-top
 images-routed: gds-eco-top
 	mkdir -p $(IMAGES)
 	DEF=$(TOP_ECO_RESULTS)/6_final.def LEFS="$(TECH_LEFS) $(TOP_ROUTE_VIEWS)/voq_partition.lef" IMAGE=$(IMAGES)/voq_top_routed.png \
-	  WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(IMAGES)/voq_top_routed.log 2>&1
+	  WIDTH=260 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(IMAGES)/voq_top_routed.log 2>&1
 	ls -l $(IMAGES)/voq_top_routed.png
 
 .PHONY: images-routed
@@ -341,7 +341,7 @@ route-partition: grt-partition
 	  $(PARTITION_RESULTS)/5_1_grt.odb $(PARTITION_RESULTS)/5_1_grt.sdc $(PARTITION_ROUTE_COMMON) -- \
 	  $(call partition_steps,5_2_route)
 	$(PARTITION_STAGE) $(PARTITION_RESULTS)/5_route.stamp $(PARTITION_RESULTS)/5_route.def \
-	  $(PARTITION_RESULTS)/5_2_route.odb $(PARTITION_ROUTE_COMMON) -- \
+	  $(PARTITION_RESULTS)/5_2_route.odb $(PARTITION_RESULTS)/5_1_grt.sdc $(PARTITION_ROUTE_COMMON) -- \
 	  $(call partition_steps,5_3_fillcell 5_route.sdc 5_route)
 
 # The final database, its DEF and netlist, the extracted parasitics and the GDS with the macros left empty.
@@ -422,7 +422,7 @@ route-top: grt-top
 	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_COMMON) -- \
 	  $(TOP_ROUTE_ENV) $(call top_steps,5_2_route)
 	$(TOP_STAGE) $(TOP_RESULTS)/5_route.stamp $(TOP_RESULTS)/5_route.def \
-	  $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_COMMON) -- \
+	  $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_COMMON) -- \
 	  $(TOP_ROUTE_ENV) $(call top_steps,5_3_fillcell 5_route.sdc 5_route)
 
 # The final database, its DEF and netlist, and the GDS with the routed partition merged in.

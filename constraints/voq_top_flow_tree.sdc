@@ -13,3 +13,12 @@ set_multicycle_path 8 -hold -to [get_ports {scan_out[*]}]
 # The bound on crossings from the core clock to the fabric clock would otherwise take the scan enable's
 # paths to the fabric registers too, ahead of the multicycle above.
 set_max_delay 9000 -from [get_ports scan_en] -to [get_clocks fabric_clk]
+
+# ARRIVAL VALID INPUTS
+# Each partition takes arrK_valid through a port buffer and one gate into its first register. The port
+# budgets count from the mean clock arrival of the registers, which is 263 ps at FF over the top's own
+# registers but 233 ps over the whole design with the partitions' registers, so the top read these paths'
+# hold 30 ps better than flat timing did (-0.2 ps on pipe 2 with extracted vias). Repair treats these
+# inputs as changing 40 ps before the budget's edge.
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -min -40 [get_ports {arr*_valid}]

@@ -36,7 +36,9 @@ Hand-off views
 
 The Liberty views of both levels are written from the routed layouts, one corner to a
 session, from constraints without a driving cell on the clock port, so their arcs
-carry no input slew that the top does not have. The register-file macros have a
+carry no input slew that the top does not have. The SPEF of both levels, and the
+parasitics behind the Liberty views, come from an extraction that gives every via
+the kit's resistance, as sign-off's does. The register-file macros have a
 typical view only, so paths through them carry a 10% derate both ways.
 
 Clocks and resets
