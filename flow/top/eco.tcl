@@ -11,6 +11,7 @@ proc extract {name} {
   set def $::env(RESULTS_DIR)/$name.def
   set spef $::env(RESULTS_DIR)/$name.spef
   write_def $def
+  file mkdir $::env(LOG_DIR)
   set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
   exec env LEFS=$lefs DEF=$def SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
     openroad -no_splash -threads 4 -exit $::env(COMMON_DIR)/extract.tcl > $::env(LOG_DIR)/$name.extract.log 2>@1
