@@ -8,7 +8,9 @@ scripts, and the DEF comparison script shows that both levels match the base the
 ``compare-def`` on the routed layouts). The top changes only in its ID register.
 
 The table compares the two revisions, each figure from the run named in its column. Sign-off figures are
-extracted at SS (setup) and FF (hold); synthesis counts exclude buffers and ties.
+extracted at SS (setup) and FF (hold); synthesis counts exclude buffers and ties. The partitions of
+release 1.1 (s09, s11) are byte for byte the layouts of release 1.0 (s05, s07); the tops were laid out
+again (s10, s12).
 
 .. list-table::
    :header-rows: 1
@@ -18,52 +20,36 @@ extracted at SS (setup) and FF (hold); synthesis counts exclude buffers and ties
      - final
      - change
    * - partition cells after synthesis
-     - 19,959 (s05)
-     - 22,226 (s07)
+     - 19,959 (s09)
+     - 22,226 (s11)
      - +2,267 (+11.4%)
    * - partition registers after synthesis
      - 4,105
      - 4,597
      - +492 (+12.0%)
    * - partition utilization (cells with taps, and macros, over the core)
-     - 48.2% (own check, s05 layout)
-     - 51.5% (own check, s07 layout)
+     - 48.2% (own check, s09 layout)
+     - 51.5% (own check, s11 layout)
      - +3.3 points; the outline was sized for 52%
    * - partition setup slack, SS
-     - +53.4 ps (s05)
-     - +61.0 ps (s07)
+     - +53.4 ps (s09)
+     - +61.0 ps (s11)
      -
    * - partition hold slack, FF
-     - +6.6 ps (s05)
-     - +8.9 ps (s07)
-     -
-   * - partition power on the workload
-     - 41.98 mW (s05)
-     - 38.83 mW (s07)
-     -
-   * - partition IR drop, VDD and VSS
-     - 0.38% and 0.48% (s05)
-     - 0.35% and 0.42% (s07)
+     - +6.6 ps (s09)
+     - +8.9 ps (s11)
      -
    * - top cells of its own after synthesis
-     - 26,437 (s06)
-     - 26,728 (s08)
+     - 26,437 (s10)
+     - 26,728 (s12)
      -
    * - top setup slack, SS
-     - +40.5 ps (s06)
-     - +12.3 ps (s08)
+     - +36.6 ps (s10)
+     - +47.2 ps (s12)
      -
    * - top hold slack, FF
-     - +10.1 ps (s06)
-     - +7.0 ps (s08)
-     -
-   * - top power on the workload
-     - 353.7 mW (s06)
-     - 326.0 mW (s08)
-     -
-   * - top IR drop, VDD and VSS (sign-off)
-     - 1.69% and 1.60% (s06)
-     - 1.56% and 1.48% (s08)
+     - +10.1 ps (s10)
+     - +10.1 ps (s12)
      -
 
 - Cells. The requirements expected about 8% more cells, mostly in the admission compare stage. The final
@@ -74,12 +60,15 @@ extracted at SS (setup) and FF (hold); synthesis counts exclude buffers and ties
   latency (6 cycles) and the occupancy lag (5 cycles) are those of the base, as the bench's latency runs
   show for both revisions. The partition's worst path stays a register-file read into the forwarding
   select.
-- Power. Each revision's figure comes from its own workload run. The final's writes a marking profile
-  for classes 0 and 1 first, so its traffic is not the base's cycle for cycle, and the two figures do not
-  compare the same activity. We have not run the base's workload on the final netlist. The extra
-  registers change state only on a register write.
-- The top took a second round of its ECO on the final, where one departure word still missed setup after
-  the first (run f04). Its setup margin at sign-off is the smaller of the two revisions' (+12.3 ps against
-  +40.5 ps), on a departure word to pipe 7, the path that has set the top's margin since the first layouts;
-  the final adds nothing to that path, so the difference is the spread of the top's repair.
-- IR drop. The top's drop is lower in the final because its partitions' workload draws less (see Power).
+- Power and IR drop are left out of the table. Sign-off takes each revision's activity from its own
+  testbench's workload run, and the final's bench writes a marking profile for classes 0 and 1 before
+  that run, with no option to leave it out. Its traffic is therefore not the base's cycle for cycle, so
+  the two power figures, and the drops that follow from them, do not compare the same activity. On their
+  own workloads the partitions draw 41.98 mW (base, s09) and 38.83 mW (final, s11), and the tops' worst
+  drops are 1.69% (s10) and 1.56% (s12). Both revisions meet the drop limit on their own workloads. The
+  extra registers of the final change state only on a register write.
+- The top's setup margin differs between the revisions (+36.6 ps in the base, +47.2 ps in the final), and
+  the final adds nothing to the top's paths but its ID register. Both tops' ECOs repair on sign-off's own
+  parasitics, so the flow's figure after the ECO is sign-off's, and the difference is the spread of the
+  top's repair on the departure lanes and the hub's adders (record l01). In release 1.0 the final's margin
+  was the smaller (+12.3 ps against +40.5 ps, s08 and s06).

@@ -563,8 +563,18 @@ The partition's core is 149.04 x 74.52 um and its die 151.2 x 76.68 um, sized fr
 the synthesis of the base revision with 32 entries (19,800 cells) so that the final
 revision lands near 51.6%. The layout flow's note derives it.
 
+.. figure:: images/voq_partition_placed.png
+
+   The placed base partition, drawn by ``make images``.
+
 The top holds the eight partitions in one column, all R0, pipe 0 at the north,
 with 11.88 um channels between them. Its die is 204.12 x 766.26 um.
+
+.. figure:: images/voq_top_routed.png
+
+   The routed final top, whole die, drawn by ``make final-images-routed``. The north
+   end of the placed base top, with the credit tracker and the skid buffers' strip
+   at the foot of the band, is ``images/voq_top_placed.png`` (``make images``).
 
 .. list-table::
    :header-rows: 1

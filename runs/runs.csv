@@ -27,3 +27,7 @@ t11_eco_margin,6_final,41.6,0.0,10.2,0,0,
 t12_top_grid,6_final,40.5,0.0,10.4,0,0,
 f03_final_partition,6_final,58.1,0.0,7.5,0,0,
 f04_final_top,6_final,25.9,0.0,7.9,0,0,
+l01_skid_strip,5_1_grt,40.4,0.0,9.9,0,,
+l01_lane_layers,5_1_grt,-66.2,-135.1,9.7,0,,100150
+l01_base_top,6_final,36.1,0.0,10.1,0,0,99919
+l01_final_top,6_final,44.3,0.0,10.1,0,0,99811

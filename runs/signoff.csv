@@ -35,33 +35,33 @@ voq_top-base,bench_decision_latency_cycles,6
 voq_top-base,bench_decisions_per_cycle,8
 voq_top-base,bench_departures_per_cycle,8
 voq_top-base,bench_occupancy_lag_cycles,5
-voq_top-base,cell_area_um2,6827.49
+voq_top-base,cell_area_um2,6908.53
 voq_top-base,core_area_um2,154318
 voq_top-base,die_area_um2,156409
 voq_top-base,excepted_endpoints,358
 voq_top-base,exceptions,16
-voq_top-base,hold_slack_ns,0.010114
+voq_top-base,hold_slack_ns,0.010096
 voq_top-base,max_delays_ns,1
 voq_top-base,period_ns,1.111
-voq_top-base,power_mw,353.72
-voq_top-base,setup_slack_ns,0.040548
+voq_top-base,power_mw,353.737
+voq_top-base,setup_slack_ns,0.036572
 voq_top-base,synth_cells,26437
 voq_top-base,timed_endpoints,20353
-voq_top-base,wire_length_um,831889
+voq_top-base,wire_length_um,846827
 voq_top-final,bench_decision_latency_cycles,6
 voq_top-final,bench_decisions_per_cycle,8
 voq_top-final,bench_departures_per_cycle,8
 voq_top-final,bench_occupancy_lag_cycles,5
-voq_top-final,cell_area_um2,6649.44
+voq_top-final,cell_area_um2,6799.73
 voq_top-final,core_area_um2,154318
 voq_top-final,die_area_um2,156409
 voq_top-final,excepted_endpoints,358
 voq_top-final,exceptions,16
-voq_top-final,hold_slack_ns,0.007034
+voq_top-final,hold_slack_ns,0.010118
 voq_top-final,max_delays_ns,1
 voq_top-final,period_ns,1.111
-voq_top-final,power_mw,325.954
-voq_top-final,setup_slack_ns,0.012291
+voq_top-final,power_mw,325.662
+voq_top-final,setup_slack_ns,0.04718
 voq_top-final,synth_cells,26728
 voq_top-final,timed_endpoints,20609
-voq_top-final,wire_length_um,852971
+voq_top-final,wire_length_um,846720
