@@ -19,7 +19,7 @@ drawn by `make final-images-routed`.
 
 ## Status
 
-**Release 1.1** is commit `@RELEASE@`. One `make signoff` on a clean clone of commit `8190e5f`, with an
+**Release 1.1** is commit `e1c6b60`. One `make signoff` on a clean clone of commit `8190e5f`, with an
 empty build folder, built both levels of both revisions from the RTL to GDS, gave SIGNOFF PASS for the
 base partition (s09), the base top (s10), the final partition (s11) and the final top (s12), and passed
 every own check after each, the final's DEF comparison with the base included. The commits after
@@ -27,7 +27,8 @@ every own check after each, the final's DEF comparison with the base included. T
 of each, `runs/signoff.csv` the figures that these runs recorded, and `runs/signoff_release_1_0.csv`
 those of release 1.0 (s05 to s08) for comparison.
 
-- **Both revisions are signed off at both levels** (s09 to s12).
+- **Both revisions are signed off at both levels** (s09 to s12). CI (`.ci/run`, 24 steps) passed on a
+  clean clone of `e1c6b60` in 12.6 minutes.
 - Release 1.1 changes no function, and the testbench, the model and the final revision's bench patch
   are locked as released in 1.0 (sign-off's `lock` check passes).
 - **Departure lanes.** The top's setup margin at SS is now +36.6 ps (base) and +47.2 ps (final), against
