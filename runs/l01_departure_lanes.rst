@@ -29,8 +29,10 @@ timing view, the derates and the clock arrival at ``u_pipe7/core_clk`` were the 
 Fix: ``flow/common/extract.tcl`` extracts the routed DEF with the open extractor and the kit's via
 resistance. The top's ECO repairs on that result, in both of its rounds, and each level's final stage
 writes ``6_final_vias.spef``, which the final timing report, the partition's routed views and the
-hand-off read. On the new layouts the flow and sign-off now agree within 0.2 ps (final top: +44.0 ps in
-the flow, +44.2 ps in sign-off's timing group).
+hand-off read. The flow and sign-off now read the same lane figures on the same layouts (record s09_s12),
+and their worst setup slacks agree within 3 ps: +36.1 and +36.6 ps on the base top, +44.3 and +47.2 ps on
+the final top's hub adder ``removed[9]``. The flow's report loads both corners in one session and
+sign-off one; the 2.9 ps on that adder path were not traced further.
 
 Why the lanes moved between builds
 ----------------------------------
