@@ -38,3 +38,7 @@ export REPAIR_SETTINGS = $(abspath tools/repair_settings.tcl)
 # LAYERS OF THE LONG NETS
 # The router's own layer ranges for the nets that the top's placement hook lists.
 export NET_LAYER_SETTINGS = $(abspath tools/net_layers.tcl)
+
+# $(call equivalence_routed_top,FOLDER,TOP,NETLIST,STAGES,BLOCK VIEWS,RTL): a layout's netlist against the RTL, with
+# the scan outputs left out on both sides, since the RTL ties them low until layout stitches the chains
+equivalence_routed_top = tools/eqcheck_top.sh --remove-port scan_out $(1) $(2) $(3) $(4) "$(5)" $(6)
