@@ -13,7 +13,7 @@ proc extract {name} {
   write_def $def
   file mkdir $::env(LOG_DIR)
   set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-  exec env LEFS=$lefs DEF=$def SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
+  exec env LEFS=$lefs DEF=$def SPEF=$spef RCX_RULES=$::env(RCX_RULES) RC_SETTINGS=$::env(PLATFORM_DIR)/setRC.tcl \
     openroad -no_splash -threads 4 -exit $::env(COMMON_DIR)/extract.tcl > $::env(LOG_DIR)/$name.extract.log 2>@1
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
