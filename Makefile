@@ -21,7 +21,12 @@ FLOW            = build/flow/$(REVISION)
 OWN             = build/own_checks/$(REVISION)
 SIGNOFF_SUFFIX  = _$(REVISION)
 endif
-PARTITION_SIGNOFF = signoff/voq_partition$(SIGNOFF_SUFFIX).toml
+# The metal revision changes only the final's top, so its partition, with its sources, layout and sign-off, is
+# the final's.
+METAL_REVISION    = $(filter metal1,$(REVISION))
+PARTITION_SOURCE  = $(if $(METAL_REVISION),build/final/source/,$(SOURCE))
+PARTITION_FLOW    = $(if $(METAL_REVISION),build/flow/final,$(FLOW))
+PARTITION_SIGNOFF = signoff/voq_partition$(if $(METAL_REVISION),_final,$(SIGNOFF_SUFFIX)).toml
 TOP_SIGNOFF       = signoff/voq_top$(SIGNOFF_SUFFIX).toml
 
 # The copy is made again whenever the content of the base's sources or of a patch changes.
@@ -38,13 +43,19 @@ final-source:
 final-%: final-source
 	$(MAKE) --no-print-directory REVISION=final $*
 
+# The metal revision, metal1, is the final with the patches in eco/metal1 applied after the final's, under
+# build/metal1/source (make metal1-source). Its targets run as metal1-TARGET.
+metal1-%: final-source metal1-source
+	$(MAKE) --no-print-directory REVISION=metal1 $*
+
 .PHONY: synth-partition place-partition equivalence-partition early-partition signoff-early-partition views-partition
 .PHONY: check-floorplan check-floorplan-fails
 .PHONY: synth-top early-top signoff-early-top place-top check-top-floorplan check-top-floorplan-fails images ci
 
 # PARTITION
-PARTITION         = $(FLOW)/voq_partition
-PARTITION_RTL     = $(sort $(wildcard $(SOURCE)rtl/partition/*.v)) $(SOURCE)rtl/common/voq_clock_gate.v $(SOURCE)rtl/common/voq_sram_128x64.v
+PARTITION         = $(PARTITION_FLOW)/voq_partition
+PARTITION_RTL     = $(sort $(wildcard $(PARTITION_SOURCE)rtl/partition/*.v)) $(PARTITION_SOURCE)rtl/common/voq_clock_gate.v \
+                    $(PARTITION_SOURCE)rtl/common/voq_sram_128x64.v
 PARTITION_CONFIG  = flow/partition/config.mk
 PARTITION_RESULTS = $(PARTITION)/results/asap7/voq_partition/base
 PARTITION_REPORTS = $(PARTITION)/reports/asap7/voq_partition/base
@@ -56,7 +67,7 @@ PARTITION_VIEWS   = $(PARTITION)/views
 PARTITION_COMMON          = $(PARTITION_CONFIG) $(PARTITION_SCAN) flow/common/parasitics.tcl
 PARTITION_FLOORPLAN_HOOKS = flow/partition/floorplan.mk flow/partition/floorplan.tcl flow/common/scan_swap.tcl
 PARTITION_MACRO_HOOKS     = flow/partition/floorplan.mk flow/partition/macros.tcl flow/common/check_macros.tcl
-PARTITION_TAP_HOOKS       = flow/partition/floorplan.mk flow/common/tapcell.tcl
+PARTITION_TAP_HOOKS       = flow/partition/floorplan.mk flow/common/tapcell.tcl flow/common/spares.tcl
 PARTITION_PDN_HOOKS       = flow/partition/floorplan.mk flow/partition/pdn.tcl flow/common/check_supplies.tcl
 PARTITION_SCAN_HOOKS      = flow/partition/place.mk flow/partition/scan_stitch.tcl
 PARTITION_PLACE_HOOKS     = flow/partition/place.mk flow/common/check_constraints.tcl
@@ -78,7 +89,7 @@ TOP_COMMON          = $(TOP_CONFIG) $(TOP_SCAN) flow/common/parasitics.tcl $(TOP
 TOP_FLOORPLAN_HOOKS = flow/top/floorplan.mk flow/common/scan_swap.tcl
 TOP_MACRO_HOOKS     = flow/top/floorplan.mk flow/top/macros.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/regions.tcl \
                       flow/common/check_macros.tcl
-TOP_TAP_HOOKS       = flow/top/floorplan.mk flow/common/tapcell.tcl
+TOP_TAP_HOOKS       = flow/top/floorplan.mk flow/common/tapcell.tcl flow/common/spares.tcl
 TOP_PDN_HOOKS       = flow/top/floorplan.mk flow/top/pdn.tcl flow/common/check_supplies.tcl
 TOP_SCAN_HOOKS      = flow/top/place.mk flow/top/scan_stitch.tcl
 TOP_PLACE_HOOKS     = flow/top/place.mk flow/top/long_nets.tcl flow/common/check_constraints.tcl tools/repair_settings.tcl tools/net_layers.tcl
@@ -160,6 +171,13 @@ equivalence-top: synth-top
 
 .PHONY: equivalence-top
 
+# The top's routed netlist against its RTL in the same way, for each revision; in the metal revision this is
+# the netlist that the spare-cell change left.
+equivalence-routed-top: gds-eco-top synth-top
+	$(call equivalence_routed_top,$(TOP)/equivalence_routed,voq_top,$(TOP_ECO_RESULTS)/6_final.v,$(TOP)/synth/stages,$(TOP_BLOCKS),$(TOP_RTL))
+
+.PHONY: equivalence-routed-top
+
 # The placed DEF that sign-off's early run reads.
 early-partition: place-partition
 	ls -l $(PARTITION)/voq_partition.placed.def
@@ -182,7 +200,8 @@ check-floorplan: place-partition
 check-floorplan-fails:
 	mkdir -p $(PARTITION)
 	! DEF=tests/cases/floorplan_wrong.def $(FLOORPLAN_CHECK) > $(PARTITION)/floorplan_wrong.log 2>&1
-	for check in pin_layers supply_pins outline orientation halo south_edge bank_pair row_width pin_sides chains chain_cover; do \
+	for check in pin_layers supply_pins outline orientation halo south_edge bank_pair row_width pin_sides chains chain_cover \
+	    spare_mix spare_fixed spare_ties spare_outputs spare_reach; do \
 	  grep -q "^FAIL  $$check:" $(PARTITION)/floorplan_wrong.log || { echo "$$check did not fail"; exit 1; }; \
 	done
 	grep '^FAIL' $(PARTITION)/floorplan_wrong.log
@@ -242,7 +261,8 @@ check-top-floorplan-fails:
 	mkdir -p $(TOP)
 	! DEF=tests/cases/top_floorplan_wrong.def LEFS="$(TECH_LEFS) tests/cases/top_floorplan_wrong.lef" \
 	  SETTINGS=tests/cases/top_floorplan_wrong.mk $(TOP_FLOORPLAN_CHECK) > $(TOP)/floorplan_wrong.log 2>&1
-	for check in layers pin_layers wire_layers orientation column west_margin pipe_order channels taps pin_sides pin_levels; do \
+	for check in layers pin_layers wire_layers orientation column west_margin pipe_order channels taps pin_sides pin_levels \
+	    spare_mix spare_reach; do \
 	  grep -q "^FAIL  $$check:" $(TOP)/floorplan_wrong.log || { echo "$$check did not fail"; exit 1; }; \
 	done
 	grep '^FAIL' $(TOP)/floorplan_wrong.log
@@ -297,6 +317,7 @@ ci:
 # EXTRACTION WITH VIA RESISTANCE
 # $(call extract,LEFS,STEM) reads STEM.def and writes STEM_vias.spef (see flow/common/extract.tcl).
 extract = LEFS='"$(1)"' DEF=$(2).def SPEF=$(2)_vias.spef RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  RC_SETTINGS=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  openroad -no_splash -threads 4 -exit flow/common/extract.tcl '>' $(2)_vias.log '2>&1'
 
 # PARTITION CLOCK TREE AND ROUTING
@@ -449,14 +470,49 @@ eco-top: route-top
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_before_eco.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_before_eco.sdc
 	$(TOP_STAGE) $(TOP_ECO_RESULTS)/5_route.stamp $(TOP_ECO_RESULTS)/5_route.odb \
-	  $(TOP_ECO_RESULTS)/5_route_before_eco.odb $(TOP_ECO_RESULTS)/5_route_before_eco.sdc $(TOP_ROUTE_COMMON) flow/top/eco.tcl flow/top/port_buffers.tcl -- \
+	  $(TOP_ECO_RESULTS)/5_route_before_eco.odb $(TOP_ECO_RESULTS)/5_route_before_eco.sdc $(TOP_ROUTE_COMMON) flow/top/eco.tcl flow/top/port_buffers.tcl flow/common/extract.tcl -- \
 	  $(TOP_ROUTE_ENV) $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/top/eco.tcl) '>' $(TOP_ECO)/eco.log '2>&1'
 	grep -h 'FLW-023\|Number of violations' $(TOP_ECO)/eco.log | tail -4
 
+ifeq ($(METAL_REVISION),)
 gds-eco-top: eco-top gds-partition
 	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final.stamp $(TOP_ECO_RESULTS)/6_final.def \
 	  $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ROUTE_COMMON) flow/top/grid_rc.tcl -- \
 	  $(TOP_ROUTE_ENV) $(call top_eco_steps,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
+	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final.gds.stamp $(TOP_ECO_RESULTS)/6_final.gds \
+	  $(TOP_ECO_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(TOP_ROUTE_COMMON) -- \
+	  $(TOP_ROUTE_ENV) $(call top_eco_steps,gds)
+	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final_vias.stamp $(TOP_ECO_RESULTS)/6_final_vias.spef \
+	  $(TOP_ECO_RESULTS)/6_final.def $(TOP_ROUTE_VIEWS)/voq_partition.lef flow/common/extract.tcl -- \
+	  $(call extract,$(TECH_LEFS) $(TOP_ROUTE_VIEWS)/voq_partition.lef,$(TOP_ECO_RESULTS)/6_final)
+	$(TOP_ROUTE_ENV) REPORT_STAGE=6_final $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/common/report_stage_timing.tcl) \
+	  > $(TOP_ECO)/final_timing.log 2>&1
+	head -4 $(TOP_ECO_REPORTS)/6_final_corners.rpt
+else
+gds-eco-top: gds-metal1
+endif
+
+# METAL REVISION
+# metal1 is the final's routed top with the spare cells of flow/top/metal1.tcl rewired and the changed nets
+# routed again (make metal1-TARGET runs a target for it). Its folder takes the place of an ECO folder, with the
+# final stages, DEF, GDS and parasitics, so that the checks and the hand-off read it as they read the final's.
+FINAL_TOP_ECO_RESULTS = build/flow/final/voq_top_eco/results/asap7/voq_top/base
+
+.PHONY: gds-metal1
+
+gds-metal1: synth-top
+	$(if $(METAL_REVISION),,$(error gds-metal1 serves the metal revision alone: make metal1-gds-eco-top))
+	$(MAKE) --no-print-directory REVISION=final gds-eco-top
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	cp $(FINAL_TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final_before_metal1.odb
+	cp $(FINAL_TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final_before_metal1.sdc
+	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_1_fill.stamp $(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  $(TOP_ECO_RESULTS)/6_final_before_metal1.odb $(TOP_ECO_RESULTS)/6_final_before_metal1.sdc $(TOP_ROUTE_COMMON) flow/top/metal1.tcl -- \
+	  $(TOP_ROUTE_ENV) $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/top/metal1.tcl) '>' $(TOP_ECO)/metal1.log '2>&1'
+	grep -h 'FLW-024\|Number of violations' $(TOP_ECO)/metal1.log | tail -30
+	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final.stamp $(TOP_ECO_RESULTS)/6_final.def \
+	  $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ROUTE_COMMON) flow/top/grid_rc.tcl -- \
+	  $(TOP_ROUTE_ENV) $(call top_eco_steps,6_final.sdc 6_report)
 	$(TOP_STAGE) $(TOP_ECO_RESULTS)/6_final.gds.stamp $(TOP_ECO_RESULTS)/6_final.gds \
 	  $(TOP_ECO_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(TOP_ROUTE_COMMON) -- \
 	  $(TOP_ROUTE_ENV) $(call top_eco_steps,gds)
@@ -580,9 +636,12 @@ reset-x-fails: $(CELL_MODELS)
 # sides, macro orientation, channels, chains and routing layers of the routed layouts.
 CHECK_PARTITION_LEF ?= $(PARTITION_VIEWS)/voq_partition.lef
 
+# In the metal revision the spares that the change took are listed, and only the others must stay tied.
+USED_SPARES = $(if $(METAL_REVISION),$(shell cut -d' ' -f1 $(TOP_ECO_RESULTS)/metal1_spares.txt 2>/dev/null))
+
 floorplan-targets: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF)
 	DEF=$(CHECK_PARTITION_DEF) $(FLOORPLAN_CHECK)
-	DEF=$(CHECK_TOP_DEF) LEFS="$(TECH_LEFS) $(CHECK_PARTITION_LEF)" \
+	DEF=$(CHECK_TOP_DEF) LEFS="$(TECH_LEFS) $(CHECK_PARTITION_LEF)" SPARES_USED="$(USED_SPARES)" \
 	  SETTINGS="$(TOP_CONFIG) flow/top/floorplan.mk flow/top/place.mk" $(TOP_FLOORPLAN_CHECK)
 
 # TOP IR DROP
@@ -685,9 +744,34 @@ compare-def-fails:
 	for item in die "pin shapes" macros; do grep -q "^FAIL  $$item:" $(OWN)/compare_def_fails.log || { echo "$$item did not fail"; exit 1; }; done
 	grep '^FAIL' $(OWN)/compare_def_fails.log
 
+# METAL-ONLY AGAINST THE FINAL REVISION
+# The metal revision's routed top against the final's. Nothing but nets may change, and the nets whose pins
+# changed are listed. The moved and added cases must fail on the components, and the rewired case must pass with
+# its one spare input moved and one net rerouted.
+METAL_REFERENCE_DEF ?= $(FINAL_TOP_ECO_RESULTS)/6_final.def
+METAL_CHANGED_DEF   ?= $(TOP_ECO_RESULTS)/6_final.def
+
+.PHONY: check-metal-only check-metal-only-fails
+
+check-metal-only:
+	python3 scripts/check_metal_only.py $(METAL_REFERENCE_DEF) $(METAL_CHANGED_DEF) voq_partition
+
+check-metal-only-fails:
+	mkdir -p $(OWN)
+	for case in moved added; do \
+	  ! python3 scripts/check_metal_only.py tests/cases/metal_only_reference.def tests/cases/metal_only_$$case.def \
+	    voq_partition > $(OWN)/metal_only_$$case.log 2>&1 || { echo "$$case passed"; exit 1; }; \
+	  grep -q '^FAIL  components:' $(OWN)/metal_only_$$case.log || { echo "$$case did not fail on components"; exit 1; }; \
+	done
+	python3 scripts/check_metal_only.py tests/cases/metal_only_reference.def tests/cases/metal_only_rewired.def \
+	  voq_partition > $(OWN)/metal_only_rewired.log 2>&1
+	grep -q '^PASS metal-only: 2 nets reconnected, 1 nets rerouted, 5 unchanged' $(OWN)/metal_only_rewired.log
+	grep -h '^FAIL  components:' $(OWN)/metal_only_moved.log $(OWN)/metal_only_added.log
+
 # ALL OWN CHECKS
 # Each check runs whatever the others give, and its log stays in build/own_checks.
-OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets top-ir equivalence-top $(if $(SOURCE),compare-def)
+OWN_CHECKS = scan-shift reset-x vt-share flat-timing floorplan-targets top-ir equivalence-top equivalence-routed-top \
+	$(if $(SOURCE),compare-def) $(if $(METAL_REVISION),check-metal-only)
 
 own-checks:
 	@mkdir -p $(OWN); failed=0; for check in $(OWN_CHECKS); do \
@@ -704,12 +788,14 @@ ROUTED_CHECKS = CHECK_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v CHECK_TOP
 	CHECK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final_vias.spef CHECK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final_vias.spef \
 	CHECK_PARTITION_LEF=$(PARTITION_ROUTED_VIEWS)/voq_partition.lef
 
-# make signoff runs the base and then the final revision; make final-signoff the final alone.
+# make signoff runs the base, the final and the metal revision; make final-signoff the final and the metal
+# revision, and make metal1-signoff the metal revision alone, which keeps the final's partition and its sign-off.
 signoff: gds-partition routed-views-partition gds-eco-top
-	signoff run $(PARTITION_SIGNOFF) -D revision=$(REVISION) --record
+	$(if $(METAL_REVISION),,signoff run $(PARTITION_SIGNOFF) -D revision=$(REVISION) --record)
 	signoff run $(TOP_SIGNOFF) -D revision=$(REVISION) -D views=routed_views --record
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS)
 	$(if $(SOURCE),,$(MAKE) --no-print-directory final-signoff)
+	$(if $(filter final,$(REVISION)),$(MAKE) --no-print-directory metal1-signoff)
 
 # The own checks alone on the routed layouts, as the sign-off target runs them.
 own-checks-routed: gds-partition routed-views-partition gds-eco-top

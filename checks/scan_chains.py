@@ -182,19 +182,22 @@ def trace(modules, module, start, end_ports, path):
 
 
 def count_flops(modules, name):
-    # Scan flops and other flops, in every copy of every block
+    # Scan flops, spare flops and other flops, in every copy of every block
     module = modules[name]
-    scan, plain = 0, 0
-    for master, _, _ in module.instances:
+    scan, spare, plain = 0, 0, 0
+    for master, instance, _ in module.instances:
         if SCAN_FLOP.match(master):
             scan += 1
+        elif PLAIN_FLOP.match(master) and instance.lstrip("\\").startswith("spare_"):
+            spare += 1
         elif PLAIN_FLOP.match(master):
             plain += 1
         elif master in modules:
-            inner_scan, inner_plain = count_flops(modules, master)
+            inner_scan, inner_spare, inner_plain = count_flops(modules, master)
             scan += inner_scan
+            spare += inner_spare
             plain += inner_plain
-    return scan, plain
+    return scan, spare, plain
 
 
 def main():
@@ -221,9 +224,10 @@ def main():
         chains.append((flops, inversions))
         print("chain %d: %d flops, %s" % (number, flops, "inverting" if inversions else "not inverting"))
 
-    total, plain = count_flops(modules, top)
+    total, spare, plain = count_flops(modules, top)
     on_chains = sum(flops for flops, _ in chains)
-    print("scan flops: %d in the netlist, %d on chains; %d flops or latches without scan" % (total, on_chains, plain))
+    print("scan flops: %d in the netlist, %d on chains; %d spare flops outside the chains; %d other flops or latches"
+          " without scan" % (total, on_chains, spare, plain))
     if total != on_chains:
         raise SystemExit("%s: %d scan flops are on no chain" % (top, total - on_chains))
 

@@ -18,6 +18,10 @@ Revisions
 - ``base``: the mark bit of the decision is tied to 0, and reason 3 is never given.
 - ``final``: adds ECN marking and probabilistic early drop. It keeps the outlines,
   pins, macro placements and both latency bounds of the base.
+- ``metal1``: the final with two changes to the register block, made in the metal
+  layers of the final's routed top alone (see Metal revision metal1). ``ID`` reads
+  0x564F5102, and a read of an unmapped offset in the top window completes with
+  OKAY and reads as zero. The partition is the final's.
 
 Admission
 ---------
@@ -622,6 +626,146 @@ one for its fabric registers.
 
 The static IR-drop limit of 3% per rail is shared: 2.2% for the top and 0.8% inside
 the partition, whose check is fed at the top's via-stack positions.
+
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers of the final revision are released, a fix can only rewire the
+metal layers. Both levels therefore carry clusters of unused cells, placed and fixed
+before global placement, so that the placer works around them. A cluster holds the
+gates that a late fix of control logic needs, ties for its inputs, and one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - serves
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - the tie of every spare input, and a constant for a fix
+   * - ``INVx2``, ``BUFx2``
+     - 2, 1
+     - polarity and a driver for a longer fix wire
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 4, 4
+     - decodes and enables (a 12-bit address compare takes about eleven)
+   * - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - merging a term into a next-state function
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with an inverter of the cluster, since the kit has no MUX2
+   * - ``XOR2xp5``
+     - 1
+     - a compare or a parity bit
+   * - ``DFFHQNx1``
+     - 1
+     - a register, with its reset made from a NOR2 of the cluster
+
+A cluster is 20 cells on 5.994 um of one row, 1.618 um2. The design resets every
+register synchronously, so a spare register with a reset is the plain flop with a
+gate of its cluster in front, and no flop with an asynchronous reset is placed. Every
+spare input, the flop's clock included, is tied to the tie-low cell of its own
+cluster, and no spare output is connected. The spares are in no scan chain and on no
+clock tree, and repair never resizes, moves, buffers or removes them.
+
+The spacing comes from the wire delay that a fix can afford at 1.111 ns. A fix takes
+a signal to a cluster and brings the result back, so a cluster at distance ``d``
+adds about ``2d`` of wire, each leg driven by a small cell. ``NAND2xp5`` at the slow
+corner drives 7.6 ps/fF, and a signal wire has 0.173 fF/um, so each um of distance
+costs about 2.6 ps. A reach of 20 um (Manhattan) then costs at most 52 ps of wire,
+and about 26 ps where the cluster's ``BUFx2`` or ``INVx2`` drives the way back. With
+a gate of about 20 ps that stays within the partition's 40 ps margin for most
+register and control paths. Paths with less slack, such as the P3 loop and the
+departure lanes, need a new layout for any fix.
+
+Clusters stand on a staggered grid, lines 20 um apart with clusters 40 um apart on
+each line and every second line shifted by 20 um, which puts every point within
+20 um of a grid point. A grid point inside a keep-out moves to the nearest free row
+run within 10 um, or is dropped, and the placing script then adds a cluster wherever a
+row site is still out of reach. Spares avoid the macros and their halos, placement
+blockages, and the whole channel on a macro's pin side, whose rows are kept for the
+hold buffers of the macro pins. The rows of those channels are therefore not counted
+in the reach.
+
+In the top the clusters stand in the three regions of its own logic: the north band
+(credit tracker and skid strip), the middle of the east spine (occupancy hub and
+register block) and the south band (AHB-Lite slave), on the same grid and with the
+same reach. The west margin holds only port buffers, and the rest of the spine only
+repeaters, so neither gets spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area (um2)
+     - share
+   * - partition
+     - 22
+     - 440
+     - 35.6
+     - 0.32% of the core
+   * - top, own logic
+     - 48
+     - 960
+     - 77.7
+     - 0.05% of the core
+
+The partition's utilization without spares is 51.5% in the final revision (run
+s11), so with them it stays under the 52% of the floorplan. The spares leave the
+top's synthesized cell count unchanged, because they enter at the floorplan. The
+floorplan checks of both levels hold the placed and routed layouts to this plan:
+the count of each master in every cluster, the reach, the fixed status, every input
+on its cluster's tie and no output connected.
+
+Metal revision metal1
+~~~~~~~~~~~~~~~~~~~~~
+
+``metal1`` changes two things in the register block, which runs on the core clock.
+The AHB-Lite slave in the fabric domain is unchanged, and so are its own refusals.
+
+- ``ID`` reads 0x564F5102. Its low byte counts the revisions: 0 base, 1 final, 2 the
+  first metal revision of the final.
+- A read of an unmapped offset in the top window completes with OKAY and reads as
+  zero. A write there still ends with ERROR, as does every other error case of the
+  interface note.
+
+The RTL takes the top error flag from writes alone (``reg_write & ~top_writable``),
+because every writable offset is mapped. The layout makes the same change with spare
+cells of the final's routed top, on the D inputs of three registers. With ``q`` the
+inverted output of a register, as ASAP7's scan flops give it, and ``D`` the old next
+state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - new next state
+   * - ``response_data[0]``
+     - ``D & ~(id & top)``
+   * - ``response_data[1]``
+     - ``D | (D0 & id & top)``, where ``D0`` is the old next state of bit 0, which is
+       1 exactly when the ID is read out of reset
+   * - ``response_error``
+     - ``D & ~(top & ~reg_write & rst_n)``
+
+Here ``id`` is ``reg_addr == 0`` (a 12-input AND of the address registers' ``q``),
+``top`` is the ``TOP`` state of the access sequence (``state == 2``) and ``rst_n`` is
+the register block's synchronous reset. The patch takes 21 cells: 10 NAND2, 5 NOR2,
+2 OAI21, 1 AOI21 and 3 inverters. It is a scripted stage on the final's routed
+database. The stage finds the registers by their RTL names, takes each signal from
+the net nearest to the chosen cluster in the register's own buffer tree, takes the
+nearest free spares of each master, moves their input pins from the ties to the new
+nets and the three D pins to the new outputs, and routes the changed nets again. No
+instance is added, removed, moved or resized, and fill and taps stay.
+
+A register reset is held for one cycle at least, and the old next state of every
+changed register is its reset value while ``rst_n`` is low. The patch keeps that
+value: ``response_data[0]`` and ``[1]`` only fall back to ``D0`` and ``D``, which are 0
+in reset, and ``response_error`` keeps the 1 of its reset through the ``rst_n`` term.
 
 Top power grid
 ~~~~~~~~~~~~~~

@@ -273,12 +273,16 @@ foreach term [$block getBTerms] {
   lappend lengths $length
   incr chained $length
 }
+# Spare flops stay out of the chains, and are counted apart.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     incr plain_flops
   }
@@ -286,7 +290,9 @@ foreach inst [$block getInsts] {
 verdict [expr {$chains == $setting(SCAN_CHAINS) && [llength $broken] == 0}] chains "$chains chains of $setting(SCAN_CHAINS) [join $broken {, }]"
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 verdict [expr {$chained == $scan_flops && $plain_flops == 0 && $spread <= 1}] chain_cover \
-  "$chained of $scan_flops scan flops on chains of [join $lengths {, }], $plain_flops flops without scan"
+  "$chained of $scan_flops scan flops on chains of [join $lengths {, }], $plain_flops flops without scan, $spare_flops spare flops outside the chains"
+
+source [file join [file dirname [info script]] check_spares.tcl]
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"

@@ -200,6 +200,8 @@ foreach inst $partitions {
 verdict [expr {$compared > 0 && [llength $uneven] == 0}] pin_levels \
   "[llength $uneven] of $compared arrival and decision pins off their partition's pin by half a track or more [lrange $uneven 0 2]"
 
+source [file join [file dirname [info script]] check_spares.tcl]
+
 if {$failures} {
   puts "check_top_floorplan: $failures checks failed"
   exit 1

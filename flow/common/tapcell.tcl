@@ -7,3 +7,6 @@ tapcell \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
   -row_min_width $::env(MIN_ROW_WIDTH)
+
+# SPARE CELLS
+source $::env(COMMON_DIR)/spares.tcl
