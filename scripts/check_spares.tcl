@@ -106,62 +106,24 @@ verdict [expr {[llength $driving] == 0}] spare_outputs \
   "[llength $driving] of $free unused spares drive a net [lrange $driving 0 2]"
 
 # REACH
-# Row sites in the areas that hold logic, outside macros with their halos, the channel on a macro's pin side
-# and placement blockages, each within SPARE_REACH (Manhattan) of a cluster.
-# The DEF keeps no regions, so the top's are drawn again from the partitions, as the floorplan draws them.
-set areas {}
-if {[dict exists $spare_setting SPARE_REGIONS]} {
-  set partitions {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {(\d+)$} [$inst getName] -> pipe]} {
-      dict set partitions $pipe [$inst getBBox]
-    }
-  }
-  set halo [ord::microns_to_dbu [spare_value MACRO_ROWS_HALO_Y]]
-  foreach name [spare_value SPARE_REGIONS] {
-    set region [$block findRegion $name]
-    if {$region ne "NULL"} {
-      foreach box [$region getBoundaries] {
-        lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    } elseif {[dict size $partitions] < 5} {
-      lappend areas missing
-    } else {
-      set north [dict get $partitions 0]
-      set south [dict get $partitions [expr {[dict size $partitions] - 1}]]
-      set upper [dict get $partitions 3]
-      set lower [dict get $partitions 4]
-      switch $name {
-        north_band {
-          lappend areas [list [$core xMin] [expr {[$north yMax] + $halo + [ord::microns_to_dbu [spare_value SKID_STRIP]]}] \
-            [$core xMax] [$core yMax]]
-        }
-        south_band {
-          lappend areas [list [$core xMin] [$core yMin] [$core xMax] [expr {[$south yMin] - $halo}]]
-        }
-        middle {
-          lappend areas [list [expr {[$north xMax] + $halo}] [expr {([$lower yMin] + [$lower yMax]) / 2}] [$core xMax] \
-            [expr {([$upper yMin] + [$upper yMax]) / 2}]]
-        }
-        default {
-          lappend areas missing
-        }
-      }
-    }
-  }
-} else {
-  lappend areas [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-}
-
-set keepouts {}
+# Row sites in the core, outside macros with their halos and placement blockages, sampled every SPARE_SAMPLE:
+# those outside the channels within SPARE_REACH (Manhattan) of a cluster, and those in a channel within
+# SPARE_CHANNEL_REACH where that is set. A channel is the macro's pin side (SPARE_CHANNEL) in the partition, and
+# the gap between two partitions stacked one above the other (SPARE_BLOCK_CHANNELS) in the top.
+set hard {}
+set channels {}
+set blocks {}
 set halo_x [ord::microns_to_dbu [spare_value MACRO_ROWS_HALO_X]]
 set halo_y [ord::microns_to_dbu [spare_value MACRO_ROWS_HALO_Y]]
 set channel [ord::microns_to_dbu [spare_value SPARE_CHANNEL]]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set left [expr {[$box xMin] - $halo_x}]
-  set right [expr {[$box xMax] + $halo_x}]
+  lappend blocks $box
+  set bottom [expr {[$box yMin] - $halo_y}]
+  set top [expr {[$box yMax] + $halo_y}]
+  lappend hard [list [expr {[$box xMin] - $halo_x}] $bottom [expr {[$box xMax] + $halo_x}] $top]
+  if {$channel == 0} continue
   set west 0
   set east 0
   foreach pin [$inst getITerms] {
@@ -173,16 +135,33 @@ foreach inst [$block getInsts] {
       incr east
     }
   }
-  if {$channel > 0 && $west > $east} {
-    set left [expr {[$box xMin] - $channel}]
-  } elseif {$channel > 0 && $east > $west} {
-    set right [expr {[$box xMax] + $channel}]
+  if {$west > $east} {
+    lappend channels [list [expr {[$box xMin] - $channel}] $bottom [$box xMin] $top]
+  } elseif {$east > $west} {
+    lappend channels [list [$box xMax] $bottom [expr {[$box xMax] + $channel}] $top]
   }
-  lappend keepouts [list $left [expr {[$box yMin] - $halo_y}] $right [expr {[$box yMax] + $halo_y}]]
+}
+if {[spare_value SPARE_BLOCK_CHANNELS]} {
+  foreach lower $blocks {
+    foreach upper $blocks {
+      set left [expr {max([$lower xMin], [$upper xMin])}]
+      set right [expr {min([$lower xMax], [$upper xMax])}]
+      if {$right <= $left || [$upper yMin] <= [$lower yMax]} continue
+      set between 1
+      foreach other $blocks {
+        if {[$other yMin] >= [$lower yMax] && [$other yMax] <= [$upper yMin] && [$other xMax] > $left && [$other xMin] < $right} {
+          set between 0
+        }
+      }
+      if {$between} {
+        lappend channels [list $left [$lower yMax] $right [$upper yMin]]
+      }
+    }
+  }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 set boxes {}
@@ -201,53 +180,60 @@ foreach {index cells} $clusters {
   lappend boxes $box
 }
 
-set reach [ord::microns_to_dbu [spare_value SPARE_REACH]]
-set sample [ord::microns_to_dbu [spare_value SPARE_SAMPLE]]
-set sites 0
-set far {}
-set worst 0
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  set y [$row_box yMin]
-  set top [$row_box yMax]
-  set site [[$row getSite] getWidth]
-  for {set x [$row_box xMin]} {$x < [$row_box xMax]} {incr x $sample} {
-    set in_area 0
-    foreach area $areas {
-      if {$area eq "missing"} continue
-      lassign $area x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set in_area 1
-        break
-      }
-    }
-    if {!$in_area} continue
-    set kept 0
-    foreach keepout $keepouts {
-      lassign $keepout x0 y0 x1 y1
-      if {$x < $x1 && $x0 < $x + $site && $y < $y1 && $y0 < $top} {
-        set kept 1
-        break
-      }
-    }
-    if {$kept} continue
-    incr sites
-    set nearest {}
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
-      set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
-      if {$nearest eq {} || $dx + $dy < $nearest} {
-        set nearest [expr {$dx + $dy}]
-      }
-    }
-    if {$nearest eq {} || $nearest > $reach} {
-      lappend far "([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
-    }
-    if {$nearest ne {} && $nearest > $worst} {
-      set worst $nearest
+proc hits {x y x1 y1 list} {
+  foreach box $list {
+    lassign $box a0 b0 a1 b1
+    if {$x < $a1 && $a0 < $x1 && $y < $b1 && $b0 < $y1} {
+      return 1
     }
   }
+  return 0
 }
-verdict [expr {"missing" ni $areas && $sites > 0 && [llength $far] == 0}] spare_reach \
-  "$sites row sites sampled, farthest [ord::dbu_to_microns $worst] um from a cluster, [llength $far] beyond [spare_value SPARE_REACH] um [lrange $far 0 2]"
+
+# Only clusters within reach of a row in y can be within reach of its sites.
+proc reach_check {name reach_setting wanted} {
+  upvar #0 block block hard hard channels channels boxes boxes
+  set reach [ord::microns_to_dbu [spare_value $reach_setting]]
+  set sample [ord::microns_to_dbu [spare_value SPARE_SAMPLE]]
+  set sites 0
+  set far {}
+  set worst 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    set top [$row_box yMax]
+    set site [[$row getSite] getWidth]
+    set near {}
+    foreach box $boxes {
+      if {abs([lindex $box 1] - $y) <= $reach} {
+        lappend near $box
+      }
+    }
+    for {set x [$row_box xMin]} {$x < [$row_box xMax]} {incr x $sample} {
+      set x1 [expr {$x + $site}]
+      if {[hits $x $y $x1 $top $hard] || [hits $x $y $x1 $top $channels] != ($wanted eq "channels")} continue
+      incr sites
+      set nearest {}
+      foreach box $near {
+        lassign $box x0 y0 bx1 by1
+        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $bx1 ? $x - $bx1 : 0)}]
+        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $by1 ? $y - $by1 : 0)}]
+        if {$nearest eq {} || $dx + $dy < $nearest} {
+          set nearest [expr {$dx + $dy}]
+        }
+      }
+      if {$nearest eq {} || $nearest > $reach} {
+        lappend far "([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+      } elseif {$nearest > $worst} {
+        set worst $nearest
+      }
+    }
+  }
+  verdict [expr {$sites > 0 && [llength $far] == 0}] $name \
+    "$sites row sites sampled, farthest reached [ord::dbu_to_microns $worst] um from a cluster, [llength $far] beyond [spare_value $reach_setting] um [lrange $far 0 2]"
+}
+
+reach_check spare_reach SPARE_REACH sites
+if {[dict exists $spare_setting SPARE_CHANNEL_REACH]} {
+  reach_check spare_channel_reach SPARE_CHANNEL_REACH channels
+}

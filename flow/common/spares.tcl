@@ -1,8 +1,8 @@
 # SPARE CELLS
 # Clusters of unused gates for metal-only fixes, placed and fixed before global placement so that the placer
 # works around them. Each cluster holds the mix of SPARE_MIX, and every input is tied to the tie-low cell of its
-# own cluster. Clusters start on a grid of SPARE_PITCH_X by SPARE_PITCH_Y over the areas that hold logic, and
-# more are added where a row site is still farther than SPARE_REACH from every cluster.
+# own cluster. Clusters start on a grid of SPARE_PITCH_X by SPARE_PITCH_Y, and more are added where a row site
+# is still farther than SPARE_REACH from every cluster, or a channel site farther than SPARE_CHANNEL_REACH.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -11,34 +11,26 @@ proc dbu {microns} {
 }
 
 # AREAS AND KEEP-OUTS
-# The partition's spares may stand anywhere in the core, and the top's only in the regions of its own logic.
-# Macros keep their halo, and a macro's pin side keeps a whole channel, which is left to the hold buffers of
-# the macro pins. Placement blockages are kept out too.
-set areas {}
-if {[info exists ::env(SPARE_REGIONS)] && $::env(SPARE_REGIONS) ne ""} {
-  foreach name $::env(SPARE_REGIONS) {
-    set region [$block findRegion $name]
-    if {$region eq "NULL"} {
-      utl::error FLW 190 "spare cells: no region $name"
-    }
-    foreach box [$region getBoundaries] {
-      lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
-    }
-  }
-} else {
-  set core [$block getCoreArea]
-  lappend areas [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] core]
-}
+# Spares may stand anywhere in the core outside the macros with their halos and placement blockages. In the
+# partition a macro's pin side keeps a whole channel (SPARE_CHANNEL), left to the hold buffers of the macro
+# pins, and in the top the channel between two partitions stacked one above the other is kept out too
+# (SPARE_BLOCK_CHANNELS), since it carries their buses. Channels are listed apart, for their own reach.
+set core [$block getCoreArea]
+set areas [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 
-set keepouts {}
+set hard {}
+set channels {}
+set blocks {}
 set halo_x [dbu $::env(MACRO_ROWS_HALO_X)]
 set halo_y [dbu $::env(MACRO_ROWS_HALO_Y)]
 set channel [dbu $::env(SPARE_CHANNEL)]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set left [expr {[$box xMin] - $halo_x}]
-  set right [expr {[$box xMax] + $halo_x}]
+  lappend blocks $box
+  lappend hard [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  if {$channel == 0} continue
   set pins_west 0
   set pins_east 0
   foreach pin [$inst getITerms] {
@@ -50,17 +42,37 @@ foreach inst [$block getInsts] {
       incr pins_east
     }
   }
-  if {$channel > 0 && $pins_west > $pins_east} {
-    set left [expr {[$box xMin] - $channel}]
-  } elseif {$channel > 0 && $pins_east > $pins_west} {
-    set right [expr {[$box xMax] + $channel}]
+  set bottom [expr {[$box yMin] - $halo_y}]
+  set top [expr {[$box yMax] + $halo_y}]
+  if {$pins_west > $pins_east} {
+    lappend channels [list [expr {[$box xMin] - $channel}] $bottom [$box xMin] $top]
+  } elseif {$pins_east > $pins_west} {
+    lappend channels [list [$box xMax] $bottom [expr {[$box xMax] + $channel}] $top]
   }
-  lappend keepouts [list $left [expr {[$box yMin] - $halo_y}] $right [expr {[$box yMax] + $halo_y}]]
+}
+if {$::env(SPARE_BLOCK_CHANNELS)} {
+  foreach lower $blocks {
+    foreach upper $blocks {
+      set left [expr {max([$lower xMin], [$upper xMin])}]
+      set right [expr {min([$lower xMax], [$upper xMax])}]
+      if {$right <= $left || [$upper yMin] < [$lower yMax]} continue
+      set between 1
+      foreach other $blocks {
+        if {[$other yMin] >= [$lower yMax] && [$other yMax] <= [$upper yMin] && [$other xMax] > $left && [$other xMin] < $right} {
+          set between 0
+        }
+      }
+      if {$between && [$upper yMin] > [$lower yMax]} {
+        lappend channels [list $left [$lower yMax] $right [$upper yMin]]
+      }
+    }
+  }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set keepouts [concat $hard $channels]
 
 proc overlaps {box others} {
   lassign $box x0 y0 x1 y1
@@ -218,7 +230,7 @@ foreach area $areas {
   lassign $area x0 y0 x1 y1
   set pitch_x [dbu $::env(SPARE_PITCH_X)]
   set pitch_y [dbu $::env(SPARE_PITCH_Y)]
-  set lines [expr {max(1, int(round(double($y1 - $y0) / $pitch_y)))}]
+  set lines [expr {max(1, int(ceil(double($y1 - $y0) / $pitch_y)))}]
   for {set j 0} {$j < $lines} {incr j} {
     set y [expr {$y0 + ($y1 - $y0) * (2 * $j + 1) / (2 * $lines)}]
     for {set x [expr {$x0 + $pitch_x * (1 + 2 * ($j % 2)) / 4}]} {$x < $x1} {incr x $pitch_x} {
@@ -233,12 +245,12 @@ foreach area $areas {
 set on_grid [llength $clusters]
 
 # COVERAGE
-# Row sites in the areas, outside the keep-outs, sampled every SPARE_SAMPLE, each against the nearest cluster
-# by Manhattan distance. A site out of reach gets a cluster at the free run nearest to it.
-proc distance_to_clusters {x y} {
-  upvar #0 clusters clusters
+# Row sites sampled every SPARE_SAMPLE, each against the nearest cluster by Manhattan distance: sites outside
+# every keep-out within SPARE_REACH, and channel sites within SPARE_CHANNEL_REACH. A site out of reach gets a
+# cluster at the free run nearest to it. Only clusters within reach of a row in y are tried for its sites.
+proc distance_to_clusters {x y candidates} {
   set best {}
-  foreach cluster $clusters {
+  foreach cluster $candidates {
     lassign $cluster x0 y0 x1 y1
     set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
     set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
@@ -250,23 +262,38 @@ proc distance_to_clusters {x y} {
   return $best
 }
 
-set reach [dbu $::env(SPARE_REACH)]
-set sample [dbu $::env(SPARE_SAMPLE)]
-set added 0
-foreach entry $rows {
-  lassign $entry row row_left row_bottom row_right row_top site
-  for {set x $row_left} {$x < $row_right} {incr x $sample} {
-    if {![inside $x $row_bottom $areas]} continue
-    if {[overlaps [list $x $row_bottom [expr {$x + $site}] $row_top] $keepouts]} continue
-    set distance [distance_to_clusters $x $row_bottom]
-    if {$distance ne {} && $distance <= $reach} continue
-    set run [nearest_run $x $row_bottom]
-    if {$run eq {}} {
-      utl::error FLW 192 "spare cells: no free run near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $row_bottom])"
+proc cover {reach sample wanted} {
+  upvar #0 rows rows keepouts keepouts hard hard channels channels areas areas clusters clusters
+  set added 0
+  foreach entry $rows {
+    lassign $entry row row_left row_bottom row_right row_top site
+    set candidates {}
+    foreach cluster $clusters {
+      if {abs([lindex $cluster 1] - $row_bottom) <= $reach} {
+        lappend candidates $cluster
+      }
     }
-    place_cluster {*}$run
-    incr added
+    for {set x $row_left} {$x < $row_right} {incr x $sample} {
+      if {![inside $x $row_bottom $areas]} continue
+      set box [list $x $row_bottom [expr {$x + $site}] $row_top]
+      if {[overlaps $box $hard] || [overlaps $box $channels] != ($wanted eq "channels")} continue
+      set distance [distance_to_clusters $x $row_bottom $candidates]
+      if {$distance ne {} && $distance <= $reach} continue
+      set run [nearest_run $x $row_bottom]
+      if {$run eq {}} {
+        utl::error FLW 192 "spare cells: no free run near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $row_bottom])"
+      }
+      place_cluster {*}$run
+      lappend candidates [lindex $clusters end]
+      incr added
+    }
   }
+  return $added
+}
+
+set added [cover [dbu $::env(SPARE_REACH)] [dbu $::env(SPARE_SAMPLE)] sites]
+if {[info exists ::env(SPARE_CHANNEL_REACH)] && [llength $channels]} {
+  incr added [cover [dbu $::env(SPARE_CHANNEL_REACH)] [dbu $::env(SPARE_SAMPLE)] channels]
 }
 
 utl::info FLW 193 "spare cells: [llength $clusters] clusters of [llength $mix] cells, $on_grid on the grid and $added added for reach"

@@ -25,16 +25,18 @@ export MAX_ROUTING_LAYER = M6
 # SPARE CELLS
 # A cluster of twenty cells on a staggered grid, so that every row site outside the macro channels lies within
 # the reach of a cluster, as derived in the specification, section Spare cells. A macro's pin side keeps a
-# whole channel.
-export SPARE_MIX     = TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2xp5_ASAP7_75t_L 4 \
+# whole channel, whose sites lie within the longer channel reach.
+export SPARE_MIX            = TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2xp5_ASAP7_75t_L 4 \
   NOR2xp33_ASAP7_75t_L 4 AOI21xp5_ASAP7_75t_L 1 OAI21xp5_ASAP7_75t_L 1 AOI22xp5_ASAP7_75t_L 1 OAI22xp5_ASAP7_75t_L 1 \
   AO22x1_ASAP7_75t_L 1 XOR2xp5_ASAP7_75t_L 1 DFFHQNx1_ASAP7_75t_L 1
-export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
-export SPARE_REACH   = 20
-export SPARE_PITCH_X = 40
-export SPARE_PITCH_Y = 20
-export SPARE_SAMPLE  = 1
-export SPARE_CHANNEL = $(MACRO_CHANNEL)
+export SPARE_TIE_LOW        = TIELOx1_ASAP7_75t_L
+export SPARE_REACH          = 20
+export SPARE_PITCH_X        = 40
+export SPARE_PITCH_Y        = 20
+export SPARE_SAMPLE         = 1
+export SPARE_CHANNEL        = $(MACRO_CHANNEL)
+export SPARE_CHANNEL_REACH  = 42
+export SPARE_BLOCK_CHANNELS = 0
 
 # HOOKS
 export POST_FLOORPLAN_TCL   = $(PARTITION_DIR)/floorplan.tcl

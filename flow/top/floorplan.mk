@@ -26,17 +26,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # SPARE CELLS
-# The same clusters and reach as in the partition, in the regions of the top's own logic.
-export SPARE_MIX     = TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2xp5_ASAP7_75t_L 4 \
+# The same clusters and reach as in the partition, over the top's own rows: bands, spine and west margin. The
+# channels between partitions carry their buses and are kept out.
+export SPARE_MIX            = TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2xp5_ASAP7_75t_L 4 \
   NOR2xp33_ASAP7_75t_L 4 AOI21xp5_ASAP7_75t_L 1 OAI21xp5_ASAP7_75t_L 1 AOI22xp5_ASAP7_75t_L 1 OAI22xp5_ASAP7_75t_L 1 \
   AO22x1_ASAP7_75t_L 1 XOR2xp5_ASAP7_75t_L 1 DFFHQNx1_ASAP7_75t_L 1
-export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
-export SPARE_REACH   = 20
-export SPARE_PITCH_X = 40
-export SPARE_PITCH_Y = 20
-export SPARE_SAMPLE  = 1
-export SPARE_CHANNEL = 0
-export SPARE_REGIONS = north_band middle south_band
+export SPARE_TIE_LOW        = TIELOx1_ASAP7_75t_L
+export SPARE_REACH          = 20
+export SPARE_PITCH_X        = 40
+export SPARE_PITCH_Y        = 20
+export SPARE_SAMPLE         = 1
+export SPARE_CHANNEL        = 0
+export SPARE_BLOCK_CHANNELS = 1
 
 # HOOKS
 export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl

@@ -11,4 +11,4 @@ export SPARE_TIE_LOW         = TIELOx1_ASAP7_75t_L
 export SPARE_REACH           = 20
 export SPARE_SAMPLE          = 1
 export SPARE_CHANNEL         = 0
-export SPARE_REGIONS         = north_band middle south_band
+export SPARE_BLOCK_CHANNELS  = 1
