@@ -288,3 +288,86 @@ The reviewer found sound: the polynomial (maximal), the offset range and the ram
 chance, the sum widths, the case of ``ECN_MIN`` above ``ECN_MAX``, the order of
 the reasons, the reset values, and that the P3 loop gains one compare in parallel
 and no stage, so the decision latency and the occupancy lag stay as in base.
+
+Spare cells and the metal revision
+----------------------------------
+
+The spare-cell plan and the ``metal1`` rule were reviewed before the change's RTL
+and layout script were written, by a reviewer who had no part in them and worked
+concrete cases through the plan, the RTL and a trial placement of the spares on the
+final's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The top's spares stood only in the regions' boxes, but the regions are
+       released before detailed placement. In three layouts 63 to 69 of the
+       register block's 244 flops lay more than 20 um from every cluster, and the
+       patch took clusters 29 to 40 um from ``response_data[0]`` and
+       ``core_rst_top_n``, with about 64 um of new wire on the first.
+     - high
+     - Spares cover every row of the top outside the partitions and the channels
+       between them. Each patch gate takes the spare nearest the registers that it
+       reads and feeds. The stage stops on negative setup or hold.
+     - ``spare_reach`` of the top floorplan check; the metal1 stage's slack check
+       and endpoint comparison
+   * - M2
+     - The delay budget claimed that a one-gate fix at full reach fits the 40 ps
+       margin, but 52 ps of wire and a 20 ps gate already exceed it, and a real
+       two-gate fix measured 76 ps at about 30 um.
+     - medium
+     - The specification budgets about 85 ps for a two-gate fix at 20 um and says
+       which paths have that slack beyond the level's target.
+     - the metal1 endpoint comparison
+   * - M3
+     - The rebuilt final partition with spares measures 51.99% against the 52%
+       bound, where the plan expected 51.82%.
+     - medium
+     - The figure and its 0.66 um2 margin are stated. The bound is kept.
+     - ``utilization`` of the partition floorplan check on the routed layout
+   * - M4
+     - The macro channels, kept out of the spare plan, hold lane and read-data
+       logic and 507 flops besides hold buffers, up to 37 um from a cluster.
+     - medium
+     - Channel sites get a reach of their own, 42 um, checked like the 20 um
+       elsewhere, and the cost of a fix there is stated.
+     - ``spare_channel_reach`` of the partition floorplan check
+   * - M5
+     - Skid buffers, credit-tracker flops and the reset registers lay outside the
+       three spare regions, up to 218 um from a cluster.
+     - medium
+     - As for M1: the top's whole own rows are covered.
+     - ``spare_reach`` of the top floorplan check
+   * - M6
+     - The interface note and the bench still expected ERROR for unmapped reads of
+       the top window, so the bench would fail on ``metal1``.
+     - medium
+     - The interface note gives the ``metal1`` rule beside the final's, and the
+       bench and model changes are a patch in ``eco/metal1``.
+     - ``+test=metal1``
+   * - M7
+     - The grid took its line count by rounding, so in the spine's middle the lines
+       stood 22 um apart and the grid alone did not reach 20 um.
+     - low
+     - The line count is rounded up.
+     - ``spare_reach``
+   * - M8
+     - The patch table said that the old next state of bit 0 is 1 exactly when the
+       ID is read, which is not true on its own (an ``ACK`` after an odd pipe word).
+     - low
+     - The table gives the condition under which it holds.
+     - ``make metal1-equivalence-routed-top``
+
+The reviewer found sound: the AHB-Lite sequences of unmapped reads and writes of the
+top window, alone, back to back in both orders and after each reset, with the
+slave's own refusals; the gate patch against the ``metal1`` RTL over every state
+encoding, every ``reg_addr`` value, ``reg_write`` and reset (4,194,304 cases); the
+cluster area and the partition's share; the reach where the plan claimed it; the
+staggered grid's covering radius; and the tie fanout.

@@ -70,5 +70,6 @@ again (s10, s12).
 - The top's setup margin differs between the revisions (+36.6 ps in the base, +47.2 ps in the final), and
   the final adds nothing to the top's paths but its ID register. Both tops' ECOs repair on sign-off's own
   parasitics, so the flow's figure after the ECO is sign-off's, and the difference is the spread of the
-  top's repair on the departure lanes and the hub's adders (record l01). In release 1.0 the final's margin
+  top's repair. The base's worst path is a credit-balance read down the spine into the register block,
+  whose repeaters repair left at BUFx2, and the final's is an occupancy-hub adder (record l01). In release 1.0 the final's margin
   was the smaller (+12.3 ps against +40.5 ps, s08 and s06).

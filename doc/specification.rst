@@ -646,10 +646,10 @@ gates that a late fix of control logic needs, ties for its inputs, and one regis
      - the tie of every spare input, and a constant for a fix
    * - ``INVx2``, ``BUFx2``
      - 2, 1
-     - polarity and a driver for a longer fix wire
+     - polarity, and a stronger driver for the way back from the cluster
    * - ``NAND2xp5``, ``NOR2xp33``
      - 4, 4
-     - decodes and enables (a 12-bit address compare takes about eleven)
+     - decodes and enables (a 12-bit address compare takes eleven)
    * - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5``
      - 1 each
      - merging a term into a next-state function
@@ -667,33 +667,43 @@ A cluster is 20 cells on 5.994 um of one row, 1.618 um2. The design resets every
 register synchronously, so a spare register with a reset is the plain flop with a
 gate of its cluster in front, and no flop with an asynchronous reset is placed. Every
 spare input, the flop's clock included, is tied to the tie-low cell of its own
-cluster, and no spare output is connected. The spares are in no scan chain and on no
-clock tree, and repair never resizes, moves, buffers or removes them.
+cluster (41 inputs, and the kit sets no fanout limit on the tie), and no spare
+output is connected. The spares are in no scan chain and on no clock tree, and repair
+never resizes, moves, buffers or removes them.
 
-The spacing comes from the wire delay that a fix can afford at 1.111 ns. A fix takes
-a signal to a cluster and brings the result back, so a cluster at distance ``d``
-adds about ``2d`` of wire, each leg driven by a small cell. ``NAND2xp5`` at the slow
-corner drives 7.6 ps/fF, and a signal wire has 0.173 fF/um, so each um of distance
-costs about 2.6 ps. A reach of 20 um (Manhattan) then costs at most 52 ps of wire,
-and about 26 ps where the cluster's ``BUFx2`` or ``INVx2`` drives the way back. With
-a gate of about 20 ps that stays within the partition's 40 ps margin for most
-register and control paths. Paths with less slack, such as the P3 loop and the
-departure lanes, need a new layout for any fix.
+The reach comes from the delay that a fix can afford at 1.111 ns. A fix takes a
+signal to a cluster and brings the result back, so a cluster at distance ``d`` adds
+about ``2d`` of wire, each leg driven by a small cell. ``NAND2xp5`` at the slow corner
+drives 7.6 ps/fF and a signal wire has 0.173 fF/um, so each um of distance costs
+about 2.6 ps, or 1.7 ps where the cluster's ``INVx2`` or ``BUFx2`` drives the way
+back. A fix of two gates at the slow corner costs about 50 ps of gates and the
+existing driver's extra load, plus the wire: about 85 ps at a reach of 20 um. The
+metal1 change measured 73 ps on its worst changed path (``response_data[0]``), whose
+cluster stands about 30 um away. A fix therefore fits on a path with 85 ps of setup
+slack or more at the slow corner beyond the level's target (40 ps in the partition,
+30 ps in the top). The register, control and configuration paths have that, and the
+P3 loop and the departure lanes do not: a fix there needs a new layout.
 
-Clusters stand on a staggered grid, lines 20 um apart with clusters 40 um apart on
+Clusters start on a staggered grid, lines 20 um apart with clusters 40 um apart on
 each line and every second line shifted by 20 um, which puts every point within
 20 um of a grid point. A grid point inside a keep-out moves to the nearest free row
 run within 10 um, or is dropped, and the placing script then adds a cluster wherever a
-row site is still out of reach. Spares avoid the macros and their halos, placement
-blockages, and the whole channel on a macro's pin side, whose rows are kept for the
-hold buffers of the macro pins. The rows of those channels are therefore not counted
-in the reach.
+row site is still out of reach. Spares avoid the macros with their halos, placement
+blockages and the channels.
 
-In the top the clusters stand in the three regions of its own logic: the north band
-(credit tracker and skid strip), the middle of the east spine (occupancy hub and
-register block) and the south band (AHB-Lite slave), on the same grid and with the
-same reach. The west margin holds only port buffers, and the rest of the spine only
-repeaters, so neither gets spares.
+- In the partition, the channel on a macro's pin side is kept out whole. Its rows
+  hold the hold buffers of the macro pins, and also lane and read-data logic, so they
+  are not left without reach: every channel site lies within 42 um of a cluster,
+  which is set by the 33.6 um macro height from the clusters above the channel mouth.
+  Logic in a channel costs a fix up to about 130 ps, so it is fixed in metal only on
+  paths with that slack.
+- In the top, the channels between partitions carry the partitions' north buses and
+  are kept out. Every other row of the top, the north band, the spine, the south band
+  and the west margin, lies within 20 um of a cluster. The top's registers are placed
+  in regions during global placement, but the regions are released before detailed
+  placement, so the register block, the skid buffers and the reset registers can drift
+  out of them, and the spares cover the whole of the top's own rows rather than the
+  regions.
 
 .. list-table::
    :header-rows: 1
@@ -709,17 +719,19 @@ repeaters, so neither gets spares.
      - 35.6
      - 0.32% of the core
    * - top, own logic
-     - 48
-     - 960
-     - 77.7
-     - 0.05% of the core
+     - 97
+     - 1,940
+     - 157.0
+     - 0.10% of the core
 
-The partition's utilization without spares is 51.5% in the final revision (run
-s11), so with them it stays under the 52% of the floorplan. The spares leave the
-top's synthesized cell count unchanged, because they enter at the floorplan. The
-floorplan checks of both levels hold the placed and routed layouts to this plan:
-the count of each master in every cluster, the reach, the fixed status, every input
-on its cluster's tie and no output connected.
+The final partition measured 51.5% utilization without spares (run s11). With them,
+the routed final partition measures 51.99% against the floorplan's 52%, which leaves
+0.66 um2: the 35.6 um2 of spares come with about 20 um2 more of repair and hold
+buffers around them. The spares leave the top's synthesized cell count unchanged,
+because they enter at the floorplan. The floorplan checks of both levels hold the
+placed and routed layouts to this plan: the count of each master in every cluster,
+the reach in and out of the channels, the fixed status, every input on its
+cluster's tie and no output connected.
 
 Metal revision metal1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -747,8 +759,8 @@ state:
    * - ``response_data[0]``
      - ``D & ~(id & top)``
    * - ``response_data[1]``
-     - ``D | (D0 & id & top)``, where ``D0`` is the old next state of bit 0, which is
-       1 exactly when the ID is read out of reset
+     - ``D | (D0 & id & top)``, where ``D0`` is the old next state of bit 0; under
+       ``id & top`` it is the ID's bit 0, which is 1 out of reset and 0 in reset
    * - ``response_error``
      - ``D & ~(top & ~reg_write & rst_n)``
 
@@ -756,11 +768,13 @@ Here ``id`` is ``reg_addr == 0`` (a 12-input AND of the address registers' ``q``
 ``top`` is the ``TOP`` state of the access sequence (``state == 2``) and ``rst_n`` is
 the register block's synchronous reset. The patch takes 21 cells: 10 NAND2, 5 NOR2,
 2 OAI21, 1 AOI21 and 3 inverters. It is a scripted stage on the final's routed
-database. The stage finds the registers by their RTL names, takes each signal from
-the net nearest to the chosen cluster in the register's own buffer tree, takes the
-nearest free spares of each master, moves their input pins from the ties to the new
-nets and the three D pins to the new outputs, and routes the changed nets again. No
-instance is added, removed, moved or resized, and fill and taps stay.
+database. The stage finds the registers by their RTL names. Each gate takes the free
+spare of its master nearest the mean place of the registers that it reads and feeds,
+and each register's inverted output is taken from the net of its buffer tree nearest
+that spare. The stage moves the spares' input pins from the ties to the new nets and
+the three D pins to the new outputs, routes the changed nets again, and stops when
+setup or hold is negative afterwards. No instance is added, removed, moved or
+resized, and fill and taps stay.
 
 A register reset is held for one cycle at least, and the old next state of every
 changed register is its reset value while ``rst_n`` is low. The patch keeps that

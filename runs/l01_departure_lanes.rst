@@ -130,9 +130,10 @@ figures on the new layouts.
 The inputs into the skid buffers keep +103 to +164 ps, the ready outputs +99 to +276 ps, and the
 partitions' ready back to the skid buffers +140 ps or more.
 
-The top's worst paths are now the occupancy hub's adders (base +36.1 ps, final +44.3 ps in the flow;
-sign-off's timing group read +36.6 and +47.2 ps on the same layouts), and in the base the lane to pipe 6
-lies 2.6 ps above them. Hold at FF stays +10.1 ps in both.
+The top's worst paths are now a register-block read in the base and an occupancy-hub adder in the final
+(base +36.1 ps, final +44.3 ps in the flow; sign-off's timing group read +36.6 and +47.2 ps on the same
+layouts), and in the base the lane to pipe 6 lies 2.6 ps above the first. Hold at FF stays +10.1 ps in
+both. The two worst paths are described under Worst paths of the tops below.
 
 What still moves
 ----------------
@@ -174,3 +175,61 @@ A first try with 15 ps changed nothing: the top's view still read more than the 
 paths, and the route was byte for byte the same. That run also showed that the fill stage did not take
 the global route's constraints as an input, so an SDC change alone did not reach the ECO; the Makefile now
 lists them.
+
+Worst paths of the tops
+-----------------------
+
+The base top's worst setup path in sign-off (s10, +36.6 ps) runs from ``u_credit_tracker.read_balance[3]``
+to ``u_register_block.response_data[3]``, read again with sign-off's layout and parasitics at SS. It starts
+at (175.9, 712.3) um, the south-east corner of the north band at the top of the spine, and runs straight
+down the spine at x 175 to 177 um through 15 repeaters (13 BUFx2 LVT, 2 BUFx2 SLVT) about 32 um apart, to
+y 386 um beside pipe 3. The register block's read-data select then takes it through two OA332, a buffer,
+an OAI22 and an OR3 in the middle of the spine, and three hold buffers bring it to the register at
+(169.5, 323.2) um, 10 um above the south edge of the register block's region. No detour: 389 um vertical,
+455 um routed.
+
+.. code-block:: text
+
+   launch clock to QN        60.5 ps
+   repeaters (15)           645.3 ps    603.0 of it cells, the rest wire
+   read-data select         145.5 ps    4 gates, 194 ps with their wires
+   hold buffers (3)          74.6 ps
+   interconnect, in all      49.9 ps
+   QN to D                  915.4 ps
+
+The distance costs about 70% of the path, and what limits it is how repair sized the chain: 1.63 ps a
+routed um with BUFx2, where the final top covers the same 403 um with 12 repeaters, mostly BUFx3 SLVT, at
+1.05 ps a um, 225 ps less. The three hold buffers add 34 ps that the path's +93 ps of hold at FF did not
+need; they appear at global routing, and why that stage added them was not traced. The launching register
+is also clocked 61 ps after the capturing one. The same path reads +92.3 ps in the base of release 1.0
+and +300.9 ps in the final of 1.1. The final top's worst path (s12, +47.2 ps) is the occupancy hub's adder
+into ``removed[9]``.
+
+Why the base lane to pipe 3 fell
+--------------------------------
+
+With the skid strip the base lane to pipe 3 fell from +315.1 to +86.9 ps (s06 against s10) while pipes 0
+to 2 gained. After global placement 67 of pipe 3's 68 skid-buffer registers stood in their region
+``skid_3`` (x 72.7 to 95.8 um). The placement hook that releases the regions then runs an incremental
+placement, which pulled the skid buffers of pipes 0 to 3 back west: pipe 3's registers ended at x 51.4 to
+168.9 um (median 57.8) and its read select at (63.7, 707.7) um. Seven of pipe 3's 33 lanes, whose read
+muxes stood on the band's foot at x 59.5 um or more (``dep_valid`` and ``dep_data`` bits 15, 16, 24, 26,
+29 and 31), were then buffered by repair east along the foot of the band, down the spine and back west
+along the channel above pipe 3. Five took that route at placement and two more after the clock tree.
+
+.. code-block:: text
+
+   worst lane to pipe 3       1.0 (s06)          1.1 (s10)
+   slack                      +315.4 ps          +87.1 ps
+   routed length              300 um (240 M7)    587 um (M4 170, M5 76, M6 149, M7 191)
+   repeaters                  9 (4 BUFx12f)      17 (BUFx2)
+   repeater delay             260.2 ps           580.7 ps
+   interconnect delay         55.5 ps            55.2 ps
+
+The lane costs about the same per um in both, so the 287 um detour is the cause, not a slow cell or a
+crowded layer. The other 26 lanes stay on the west route and read +374 ps or more. Pipe 2 keeps the west
+route in both releases and gains 55 ps. Pipe 4 takes the spine route in both and loses 29 ps to repair's
+repeaters. The slack figures were read again with sign-off's layout and parasitics, one corner a session,
+and differ from sign-off's by 0.2 to 0.3 ps. Keeping the skid regions through detailed placement would
+hold the selects under their pins; it was not tried, because the lane meets its target.
+
