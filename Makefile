@@ -43,6 +43,17 @@ final-source:
 final-%: final-source
 	$(MAKE) --no-print-directory REVISION=final $*
 
+# The metal1 copy takes the final's patches and then those in eco/metal1.
+METAL1_PATCHES = $(FINAL_PATCHES) $(sort $(wildcard eco/metal1/*.patch))
+METAL1_INPUTS  = $(FINAL_INPUTS) $(sort $(wildcard eco/metal1/*.patch))
+
+.PHONY: metal1-source
+
+metal1-source:
+	$(STAGE) build/metal1/source.stamp build/metal1/source/rtl/partition/voq_partition.v $(METAL1_INPUTS) -- \
+	  'rm -rf build/metal1/source && mkdir -p build/metal1/source && cp -r rtl model tb build/metal1/source/ && \
+	   for patch in $(METAL1_PATCHES); do patch -s -p1 -d build/metal1/source < $$patch || exit 1; done'
+
 # The metal revision, metal1, is the final with the patches in eco/metal1 applied after the final's, under
 # build/metal1/source (make metal1-source). Its targets run as metal1-TARGET.
 metal1-%: final-source metal1-source
@@ -294,12 +305,13 @@ images-routed: gds-eco-top
 # The sign-off command's function checks at both levels, both levels through placement, the equivalence of the
 # placed partition and the synthesized top, sign-off's early run on both placed DEFs, and the floorplan checks of
 # both levels. The final revision adds its function checks at both levels, its partition through placement,
-# equivalence and the floorplan check, and its top's equivalence.
+# equivalence and the floorplan check, and its top's equivalence. The metal revision adds its top's function
+# checks and the metal-only check's cases.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = function-partition function-top synth-partition place-partition equivalence-partition early-partition check-floorplan check-floorplan-fails \
 	views-partition synth-top equivalence-top place-top early-top check-top-floorplan check-top-floorplan-fails \
 	final-source function-partition-final function-top-final final-place-partition final-equivalence-partition early-partition-final final-check-floorplan \
-	compare-def-fails final-equivalence-top
+	compare-def-fails final-equivalence-top metal1-source check-metal-only-fails function-top-metal1
 
 # The steps run in groups side by side, each on its own cores: both layouts with their early runs, each top's
 # function checks, and those of both partitions one after the other. The layout tools run eight threads on the
@@ -522,6 +534,14 @@ gds-metal1: synth-top
 	$(TOP_ROUTE_ENV) REPORT_STAGE=6_final $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/common/report_stage_timing.tcl) \
 	  > $(TOP_ECO)/final_timing.log 2>&1
 	head -4 $(TOP_ECO_REPORTS)/6_final_corners.rpt
+	awk '/^func/ { found++; if ($$5 < 0 || $$12 < 0) bad = 1 } END { exit (bad || found != 2) }' $(TOP_ECO_REPORTS)/6_final_corners.rpt || \
+	  { echo "metal1: negative or missing slack after the change"; exit 1; }
+	$(TOP_ROUTE_ENV) REPORT_STAGE=6_final ENDPOINT_REPORT=$(abspath $(TOP_ECO))/endpoints_final.rpt \
+	  $(call layout_script,$(TOP_ROUTE_CONFIG),build/flow/final/voq_top_eco,flow/common/report_endpoints.tcl) > $(TOP_ECO)/endpoints_final.log 2>&1
+	$(TOP_ROUTE_ENV) REPORT_STAGE=6_final ENDPOINT_REPORT=$(abspath $(TOP_ECO))/endpoints_metal1.rpt \
+	  $(call layout_script,$(TOP_ROUTE_CONFIG),$(TOP_ECO),flow/common/report_endpoints.tcl) > $(TOP_ECO)/endpoints_metal1.log 2>&1
+	python3 scripts/compare_endpoints.py $(TOP_ECO)/endpoints_final.rpt $(TOP_ECO)/endpoints_metal1.rpt 0.5 > $(TOP_ECO)/endpoint_changes.txt
+	head -8 $(TOP_ECO)/endpoint_changes.txt
 
 # DEPARTURE LANES
 # Worst slack of each pipe's departure paths on the final top, with the flow's parasitics or, given

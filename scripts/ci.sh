@@ -33,6 +33,9 @@ run_step() {
     function-top-final)
       signoff_step build/ci/$name signoff/voq_top_final.toml -D revision=final \
         --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci-function-top-final ;;
+    function-top-metal1)
+      signoff_step build/ci/$name signoff/voq_top_metal1.toml -D revision=metal1 \
+        --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci-function-top-metal1 ;;
     early-partition)
       signoff_step build/ci/$name signoff/voq_partition.toml -D revision=base \
         --early "$PARTITION_EARLY_DEF" --out build/signoff/ci-early-partition ;;
@@ -108,12 +111,13 @@ base_layout="synth-partition place-partition equivalence-partition check-floorpl
 base_early="early-partition early-top"
 final_layout="final-place-partition final-equivalence-partition final-check-floorplan early-partition-final compare-def-fails
   final-equivalence-top"
+metal1="metal1-source check-metal-only-fails function-top-metal1"
 top_final="function-top-final"
 top_base="function-top"
 partitions="function-partition function-partition-final"
 
 # Listed steps that no group names run at the end
-grouped=" $(echo $first $base_layout $base_early $final_layout $top_final $top_base $partitions) "
+grouped=" $(echo $first $base_layout $base_early $final_layout $metal1 $top_final $top_base $partitions) "
 rest=""
 for name in $CI_STEPS; do
   case "$grouped" in
@@ -133,10 +137,11 @@ in_order $first
   wait
 ) &
 
-# Final layout
+# Final layout, then the metal revision's function checks on the same cores, which the layouts leave early
 (
   pin "$CI_LAYOUT_CPUS"
   in_order $final_layout
+  in_order $metal1
 ) &
 
 # Function checks

@@ -59,19 +59,47 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The changed registers' centre is where the patch is built.
-set xs {}
-set ys {}
+# PLACES
+# Each gate is built near the registers that it reads and, for a gate on the way to a D pin, near the
+# register that it feeds: its anchor is the mean place of those registers and of its input gates' anchors.
+set feeds {}
 dict for {name gate} $moves {
-  lassign [centre [[register $name] getBBox]] x y
-  lappend xs $x
-  lappend ys $y
+  dict lappend feeds $gate $name
 }
-set target [list [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+foreach {gate kind pins} $patch {
+  if {$kind ne "INVx2"} continue
+  set input [string range [dict get $pins A] 2 end]
+  if {[dict exists $feeds $gate]} {
+    foreach name [dict get $feeds $gate] {
+      dict lappend feeds $input $name
+    }
+  }
+}
+
+set anchors {}
+foreach {gate kind pins} $patch {
+  set points {}
+  foreach {pin source} $pins {
+    lassign [split $source :] type name
+    if {$type eq "g"} {
+      lappend points [dict get $anchors $name]
+    } else {
+      lappend points [centre [[register $name] getBBox]]
+    }
+  }
+  if {[dict exists $feeds $gate]} {
+    foreach name [dict get $feeds $gate] {
+      lappend points [centre [[register $name] getBBox]]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  dict set anchors $gate [list $x $y]
+}
 
 # FREE SPARES
-# A spare is free while every input sits on its cluster's tie and no output is connected. The nearest free
-# spare of each master goes to each gate, in the order of the patch.
+# A spare is free while every input sits on its cluster's tie and no output is connected. Each gate, in the
+# order of the patch, takes the free spare of its master nearest its anchor.
 proc free_spare {inst} {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
@@ -85,28 +113,32 @@ proc free_spare {inst} {
   return 1
 }
 
-set spares {}
+set free {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [free_spare $inst]} {
-    lassign [centre [$inst getBBox]] x y
-    set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
-    dict lappend spares [[$inst getMaster] getName] [list $distance $inst]
+    dict lappend free [[$inst getMaster] getName] $inst
   }
-}
-dict for {master list} $spares {
-  dict set spares $master [lsort -integer -index 0 $list]
 }
 
 set cells {}
 foreach {gate kind pins} $patch {
   set master ${kind}_ASAP7_75t_L
-  if {![dict exists $spares $master] || [llength [dict get $spares $master]] == 0} {
+  lassign [dict get $anchors $gate] x y
+  set best {}
+  foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+    lassign [centre [$inst getBBox]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq {}} {
     utl::error FLW 242 "metal1: no free spare $master for $gate"
   }
-  lassign [lindex [dict get $spares $master] 0] distance inst
-  dict set spares $master [lrange [dict get $spares $master] 1 end]
+  lassign $best distance inst
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
   dict set cells $gate $inst
-  utl::info FLW 243 "metal1: $gate on [$inst getName], [ord::dbu_to_microns $distance] um from the changed registers"
+  utl::info FLW 243 "metal1: $gate on [$inst getName], [ord::dbu_to_microns $distance] um from its anchor"
 }
 
 # SOURCES
