@@ -350,6 +350,8 @@ is not used (NONSEQ and SEQ are served alike).
 The slave refuses at once, with ERROR, a wrong size, a misaligned address, windows 9
 to 15, and any access while it sees the core reset flag. An unmapped offset in the
 top window and a write to a read-only register end with ERROR after the handshake.
+In the metal1 revision a read of an unmapped offset in the top window completes with
+OKAY and reads as zero, and a write there still ends with ERROR.
 
 ``fabric_rst_n`` follows the AHB-Lite rule for HRESETn: it may be asserted at any
 time, and it is released synchronously to ``fabric_clk``, within the AHB-Lite input
@@ -362,10 +364,10 @@ first edge that samples ``fabric_rst_n`` high is taken and served. It waits with
 specification, section Resets), and is then performed exactly once.
 
 An access completes with an ERROR response when it is not a word access, targets
-an unmapped address, writes a read-only register, targets a pipe whose
-``init_done`` is low, arrives while the core domain is in reset, or waits more than
-256 core cycles for a counter-bank slot. An ERROR takes two cycles, as AHB-Lite
-requires. A write that completes with ERROR changes nothing.
+an unmapped address (in the metal1 revision, a read in the top window excepted),
+writes a read-only register, targets a pipe whose ``init_done`` is low, arrives
+while the core domain is in reset, or waits more than 256 core cycles for a
+counter-bank slot. An ERROR takes two cycles, as AHB-Lite requires. A write that completes with ERROR changes nothing.
 
 Top registers (byte offsets from 0x00000)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,8 +385,8 @@ Top registers (byte offsets from 0x00000)
      - ``ID``
      - RO
      - 31:0
-     - 0x564F5100
-     - block identifier; the low byte is the revision (0 base, 1 final)
+     - 0x564F51nn
+     - block identifier; the low byte nn is the revision (0 base, 1 final, 2 metal1)
    * - 0x004
      - ``BUF_SIZE``
      - RW
