@@ -315,7 +315,8 @@ final's floorplan.
      - high
      - Spares cover every row of the top outside the partitions and the channels
        between them. Each patch gate takes the spare nearest the registers that it
-       reads and feeds. The stage stops on negative setup or hold.
+       reads or feeds. Layout keeps 85 ps more setup on the response registers' D
+       paths, and the stage stops on negative setup or hold.
      - ``spare_reach`` of the top floorplan check; the metal1 stage's slack check
        and endpoint comparison
    * - M2
@@ -362,7 +363,8 @@ final's floorplan.
      - The patch table said that the old next state of bit 0 is 1 exactly when the
        ID is read, which is not true on its own (an ``ACK`` after an odd pipe word).
      - low
-     - The table gives the condition under which it holds.
+     - Bit 1 now reads the register block's reset instead of bit 0's old next
+       state, which also keeps that late signal off bit 1's path.
      - ``make metal1-equivalence-routed-top``
 
 The reviewer found sound: the AHB-Lite sequences of unmapped reads and writes of the

@@ -681,8 +681,11 @@ existing driver's extra load, plus the wire: about 85 ps at a reach of 20 um. Th
 metal1 change measured 73 ps on its worst changed path (``response_data[0]``), whose
 cluster stands about 30 um away. A fix therefore fits on a path with 85 ps of setup
 slack or more at the slow corner beyond the level's target (40 ps in the partition,
-30 ps in the top). The register, control and configuration paths have that, and the
-P3 loop and the departure lanes do not: a fix there needs a new layout.
+30 ps in the top). Most register, control and configuration paths have that, and the
+P3 loop and the departure lanes do not: a fix there needs a new layout. A change of
+the register map lands on the register block's response registers, whose read path
+from the credit tracker is among the top's longest, so layout repairs their D paths
+to 85 ps more setup than sign-off asks.
 
 Clusters start on a staggered grid, lines 20 um apart with clusters 40 um apart on
 each line and every second line shifted by 20 um, which puts every point within
@@ -759,27 +762,30 @@ state:
    * - ``response_data[0]``
      - ``D & ~(id & top)``
    * - ``response_data[1]``
-     - ``D | (D0 & id & top)``, where ``D0`` is the old next state of bit 0; under
-       ``id & top`` it is the ID's bit 0, which is 1 out of reset and 0 in reset
+     - ``D | (id & top & rst_n)``
    * - ``response_error``
      - ``D & ~(top & ~reg_write & rst_n)``
 
 Here ``id`` is ``reg_addr == 0`` (a 12-input AND of the address registers' ``q``),
 ``top`` is the ``TOP`` state of the access sequence (``state == 2``) and ``rst_n`` is
-the register block's synchronous reset. The patch takes 21 cells: 10 NAND2, 5 NOR2,
-2 OAI21, 1 AOI21 and 3 inverters. It is a scripted stage on the final's routed
-database. The stage finds the registers by their RTL names. Each gate takes the free
-spare of its master nearest the mean place of the registers that it reads and feeds,
-and each register's inverted output is taken from the net of its buffer tree nearest
-that spare. The stage moves the spares' input pins from the ties to the new nets and
+the register block's synchronous reset. The patch takes 22 cells: 10 NAND2, 5 NOR2,
+2 OAI21, 1 AOI21 and 4 inverters. It is a scripted stage on the final's routed
+database. The stage finds the registers by their RTL names. The gates on the way to a
+D pin choose first, each the free spare of its master nearest the register that it
+feeds, with the inverter after such a gate beside it, because the old next state
+arrives late. Every other gate takes the free spare nearest the mean place of the
+registers that it reads, and each register's inverted output is taken from the net
+of its buffer tree nearest that spare. The stage moves the spares' input pins from the ties to the new nets and
 the three D pins to the new outputs, routes the changed nets again, and stops when
 setup or hold is negative afterwards. No instance is added, removed, moved or
 resized, and fill and taps stay.
 
 A register reset is held for one cycle at least, and the old next state of every
 changed register is its reset value while ``rst_n`` is low. The patch keeps that
-value: ``response_data[0]`` and ``[1]`` only fall back to ``D0`` and ``D``, which are 0
-in reset, and ``response_error`` keeps the 1 of its reset through the ``rst_n`` term.
+value: ``response_data[0]`` can only fall from ``D``, which is 0 in reset, and
+``response_data[1]`` and ``response_error`` keep their reset values through the
+``rst_n`` terms. ``response_data[1]`` reads the reset rather than the old next state of
+bit 0, which would also be 0 in reset but arrives late.
 
 Top power grid
 ~~~~~~~~~~~~~~

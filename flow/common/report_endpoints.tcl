@@ -7,6 +7,10 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE)_vias.spef
 set_case_analysis 0 [get_ports scan_en]
 
+# Both layouts are timed as sign-off times them, without the setup reserve that layout keeps on the
+# register block's response registers.
+unset_clock_uncertainty -setup [get_pins {u_register_block.response_*/CLK}]
+
 set out [open $::env(ENDPOINT_REPORT) w]
 foreach {check scene} {max slow min fast} {
   puts $out "CHECK $check $scene"

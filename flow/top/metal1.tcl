@@ -3,6 +3,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final_before_metal1.odb 6_final_before_metal1.sdc
 set block [ord::get_db_block]
 
+# The final's layout kept 85 ps more setup on the response registers for a fix of this kind. With the fix
+# in, they are timed as sign-off times them, and the constraints written below leave the reserve out.
+unset_clock_uncertainty -setup [get_pins {u_register_block.response_*/CLK}]
+
 # THE CHANGE
 # Gates of the patch: name, spare master, and the source of each input pin. A source is q:REGISTER (the
 # register's inverted output, from its own buffer tree), d:REGISTER (the register's next state before the
@@ -25,7 +29,8 @@ set patch {
   top_write    NAND2xp5  {A g:top_state  B q:u_register_block.reg_write}
   data0_n      OAI21xp5  {A1 g:address_low8 A2 g:id_top_hi B d:u_register_block.response_data[0]}
   data0        INVx2     {A g:data0_n}
-  data1_n      AOI21xp5  {A1 d:u_register_block.response_data[0] A2 g:id_read B d:u_register_block.response_data[1]}
+  reset_n      INVx2     {A q:core_rst_top_n}
+  data1_n      AOI21xp5  {A1 g:id_read A2 g:reset_n B d:u_register_block.response_data[1]}
   data1        INVx2     {A g:data1_n}
   error_n      OAI21xp5  {A1 g:top_write A2 q:core_rst_top_n B d:u_register_block.response_error}
   error        INVx2     {A g:error_n}
@@ -60,8 +65,9 @@ proc centre {box} {
 }
 
 # PLACES
-# Each gate is built near the registers that it reads and, for a gate on the way to a D pin, near the
-# register that it feeds: its anchor is the mean place of those registers and of its input gates' anchors.
+# A gate on the way to a D pin is built near the register that it feeds, because the old next state arrives
+# late. Every other gate is built near the registers that it reads: its anchor is the mean place of those
+# registers and of its input gates' anchors.
 set feeds {}
 dict for {name gate} $moves {
   dict lappend feeds $gate $name
@@ -79,17 +85,18 @@ foreach {gate kind pins} $patch {
 set anchors {}
 foreach {gate kind pins} $patch {
   set points {}
-  foreach {pin source} $pins {
-    lassign [split $source :] type name
-    if {$type eq "g"} {
-      lappend points [dict get $anchors $name]
-    } else {
-      lappend points [centre [[register $name] getBBox]]
-    }
-  }
   if {[dict exists $feeds $gate]} {
     foreach name [dict get $feeds $gate] {
       lappend points [centre [[register $name] getBBox]]
+    }
+  } else {
+    foreach {pin source} $pins {
+      lassign [split $source :] type name
+      if {$type eq "g"} {
+        lappend points [dict get $anchors $name]
+      } else {
+        lappend points [centre [[register $name] getBBox]]
+      }
     }
   }
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
@@ -120,10 +127,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-set cells {}
+# Gates on the way to a D pin choose first, and an inverter that follows one of them stands beside it.
+set order {}
 foreach {gate kind pins} $patch {
+  if {[dict exists $feeds $gate]} {
+    lappend order $gate
+  }
+}
+foreach {gate kind pins} $patch {
+  if {![dict exists $feeds $gate]} {
+    lappend order $gate
+  }
+}
+
+set gates {}
+foreach {gate kind pins} $patch {
+  dict set gates $gate [list $kind $pins]
+}
+
+set cells {}
+foreach gate $order {
+  lassign [dict get $gates $gate] kind pins
   set master ${kind}_ASAP7_75t_L
   lassign [dict get $anchors $gate] x y
+  if {$kind eq "INVx2" && [dict exists $feeds $gate]} {
+    set input [string range [dict get $pins A] 2 end]
+    if {[dict exists $cells $input]} {
+      lassign [centre [[dict get $cells $input] getBBox]] x y
+    }
+  }
   set best {}
   foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
     lassign [centre [$inst getBBox]] cx cy
