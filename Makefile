@@ -672,7 +672,7 @@ floorplan-targets: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF)
 CHECK_TOP_IR_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
 CHECK_TOP_POWER  ?= build/signoff/voq_top-$(REVISION)/power/instances.tsv
 TOP_IR = LEFS="$(TECH_LEFS) $(PARTITION_ROUTED_VIEWS)/voq_partition.lef" TOP_DEF=$(CHECK_TOP_IR_DEF) \
-	PARTITION_MASTER=voq_partition PARTITION_REPORT=build/signoff/voq_partition-$(REVISION)/report.json \
+	PARTITION_MASTER=voq_partition PARTITION_REPORT=build/signoff/voq_partition-$(if $(METAL_REVISION),final,$(REVISION))/report.json \
 	INSTANCE_POWER=$(CHECK_TOP_POWER) \
 	RC_FILES="$(FLOW_HOME)/platforms/asap7/setRC.tcl flow/top/grid_rc.tcl" SUPPLY=0.7 \
 	LIMIT=$(shell sed -n 's/^ir_drop_pct *= *//p' signoff/voq_top.limits.toml) THREADS=4 \
