@@ -730,11 +730,16 @@ blockages and the channels.
 The final partition measured 51.5% utilization without spares (run s11). With them,
 the routed final partition measures 51.99% against the floorplan's 52%, which leaves
 0.66 um2: the 35.6 um2 of spares come with about 20 um2 more of repair and hold
-buffers around them. The spares leave the top's synthesized cell count unchanged,
-because they enter at the floorplan. The floorplan checks of both levels hold the
-placed and routed layouts to this plan: the count of each master in every cluster,
-the reach in and out of the channels, the fixed status, every input on its
-cluster's tie and no output connected.
+buffers around them. The spares' leakage is 0.25 uW a partition in sign-off's power
+run, against 0.81 mW of the partition's own.
+
+The spares enter at the floorplan and are not in the synthesized netlist. The final
+top's synthesized count still moved from 26,728 to 26,785 cells, because the top's
+synthesis reads the partition's placed timing views, which changed with the
+partition's layout. The floorplan checks of both levels hold the placed and routed
+layouts to this plan: the count of each master in every cluster, the reach in and
+out of the channels, the fixed status, every input on its cluster's tie and no
+output connected.
 
 Metal revision metal1
 ~~~~~~~~~~~~~~~~~~~~~

@@ -31,3 +31,12 @@ l01_skid_strip,5_1_grt,40.4,0.0,9.9,0,,
 l01_lane_layers,5_1_grt,-66.2,-135.1,9.7,0,,100150
 l01_base_top,6_final,36.1,0.0,10.1,0,0,99919
 l01_final_top,6_final,44.3,0.0,10.1,0,0,99811
+e01_base_partition,6_final,78.6,0.0,8.9,0,0,
+e01_final_partition,6_final,64.6,0.0,9.7,0,0,
+e01_base_top,6_final,40.4,0.0,8.7,0,0,
+e01_final_top,6_final,45.2,0.0,10.1,0,0,
+e01_base_top_scan_budgets,6_final,44.3,0.0,8.6,0,0,
+e01_final_top_scan_budgets,6_final,43.5,0.0,10.1,0,0,
+m01_run2,6_final,-62.7,-62.7,10.1,0,0,
+m01_run3,6_final,3.3,0.0,10.1,0,0,
+m01_run4,6_final,17.9,0.0,10.1,0,0,
