@@ -730,8 +730,9 @@ blockages and the channels.
 The final partition measured 51.5% utilization without spares (run s11). With them,
 the routed final partition measures 51.99% against the floorplan's 52%, which leaves
 0.66 um2: the 35.6 um2 of spares come with about 20 um2 more of repair and hold
-buffers around them. The spares' leakage is 0.25 uW a partition in sign-off's power
-run, against 0.81 mW of the partition's own.
+buffers around them. The spares' leakage in sign-off's power runs of the final is 0.25 uW
+a partition, against the partition's 0.82 mW, and 1.09 uW in the top, against the top's
+own 0.31 mW.
 
 The spares enter at the floorplan and are not in the synthesized netlist. The final
 top's synthesized count still moved from 26,728 to 26,785 cells, because the top's
