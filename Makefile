@@ -512,7 +512,7 @@ FINAL_TOP_ECO_RESULTS = build/flow/final/voq_top_eco/results/asap7/voq_top/base
 
 .PHONY: gds-metal1
 
-gds-metal1: synth-top
+gds-metal1: synth-top $(TOP_SDC)
 	$(if $(METAL_REVISION),,$(error gds-metal1 serves the metal revision alone: make metal1-gds-eco-top))
 	$(MAKE) --no-print-directory REVISION=final gds-eco-top
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
@@ -832,7 +832,7 @@ HANDOFF = build/handoff/$(REVISION)
 TOP_ROUTED_VIEWS  = $(TOP_ECO)/routed_views
 TOP_TYPICAL_LIBS  = $(call kit_liberty,TT,LVT SLVT) $(abspath $(PARTITION_ROUTED_VIEWS))/voq_partition_typical.lib
 
-routed-views-top: gds-eco-top
+routed-views-top: gds-eco-top $(TOP_SDC)
 	mkdir -p $(TOP_ROUTED_VIEWS)
 	grep -hv set_driving_cell $(TOP_SDC) $(TOP_SCAN) > $(TOP_ROUTED_VIEWS)/views.sdc
 	for corner in slow fast typical; do \
