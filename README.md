@@ -100,29 +100,34 @@ The cost of the final revision against the base is in `doc/final_cost.rst`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels of both revisions, synthesis and layout of both levels of the
-base and of the final partition through placement, the equivalence check of each
-placed partition and each synthesized top against its RTL, the sign-off command's
-early check of the placed layouts, the floorplan checks with their tests on wrong
-inputs, and the DEF comparison's test, and ends with a pass and fail count. The
-steps run in five groups side by side, each on cores of its own (about 14 minutes
-on 15 cores).
+checks at both levels of both revisions and on the metal revision's top, synthesis
+and layout of both levels of the base and of the final partition through placement,
+the equivalence check of each placed partition and each synthesized top against its
+RTL, the sign-off command's early check of the placed layouts, the floorplan checks
+with their tests on wrong inputs (spare cells included), the DEF comparison's test
+and the metal-only check's tests, and ends with a pass and fail count. The steps run
+in five groups side by side, each on cores of its own.
 
 Every target builds the base revision; `make final-TARGET` builds the same target
 for the final revision, from a copy of the RTL, model and bench with the patches in
-`eco/final` applied (`make final-source`).
+`eco/final` applied (`make final-source`), and `make metal1-TARGET` for the metal
+revision, from a copy with the patches of `eco/metal1` applied after those
+(`make metal1-source`). The metal revision's partition is the final's, and its top
+is the final's routed top with spare cells rewired (`doc/metal1_change.rst`).
 
 | target | what it builds |
 | --- | --- |
 | `make ci` | everything CI runs, with a pass and fail count |
-| `make place-partition`, `make place-top` | synthesis through detailed placement |
+| `make place-partition`, `make place-top` | synthesis through detailed placement, spare cells included |
 | `make equivalence-partition`, `make equivalence-top` | the placed partition netlist, and the synthesized top with the partitions compared at their pins, against the RTL |
-| `make check-floorplan`, `make check-top-floorplan` | floorplan, scan and layer targets on the placed layouts |
-| `make gds-partition`, `make gds-eco-top` | clock tree, routing, the top's ECO and the GDS of each level |
+| `make equivalence-routed-top` | the routed top netlist against the RTL (`make metal1-equivalence-routed-top` for the metal revision) |
+| `make check-floorplan`, `make check-top-floorplan` | floorplan, spare-cell, scan and layer targets on the placed layouts |
+| `make gds-partition`, `make gds-eco-top` | clock tree, routing, the top's ECO and the GDS of each level; for the metal revision, the spare-cell change on the final's routed top |
+| `make check-metal-only` | the metal revision's routed top against the final's: every cell in place, the changed nets listed (`make metal1-check-metal-only`) |
 | `make power-sources` | the feed points of both IR-drop checks, written into the sign-off configurations |
-| `make own-checks-routed` | scan shift, reset from X, SLVT share, flat timing, floorplan targets, the top's IR drop, the top's equivalence and, for the final, the DEF comparison with the base, on the routed layouts |
-| `make signoff` | both levels of both revisions to GDS, a whole sign-off run of each, and the own checks on the routed netlists (`make final-signoff` runs the final alone) |
-| `make handoff`, `make final-handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and timing reports of both levels in `build/handoff/base` and `build/handoff/final` |
+| `make own-checks-routed` | scan shift, reset from X, SLVT share, flat timing, floorplan targets, the top's IR drop, the top's equivalence before and after layout and, for the final and the metal revision, the DEF comparison with the base (and the metal-only check), on the routed layouts |
+| `make signoff` | both levels of the base and the final and the metal revision's top to GDS, a whole sign-off run of each, and the own checks on the routed netlists (`make final-signoff` runs the final and the metal revision, `make metal1-signoff` the metal revision) |
+| `make handoff`, `make final-handoff`, `make metal1-handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and timing reports of both levels in `build/handoff/REVISION` |
 | `make departure-lanes` | worst slack of each pipe's departure paths on the routed top |
 | `make images`, `make images-routed` | the placed layouts, and the routed top as a whole |
 
@@ -141,9 +146,9 @@ the ASAP7 platform and our own hooks in `flow/`. Verilator runs the testbench.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification, interface, design review, integration notes, the final revision's cost |
+| `doc/` | specification, interface, design review, integration notes, the final revision's cost, the metal revision's change |
 | `rtl/` | Verilog of the partition, the top and the wrappers (base revision) |
-| `eco/final/` | the final revision's patches to the RTL, the model and the bench |
+| `eco/final/`, `eco/metal1/` | the final and the metal revision's patches to the RTL, the model and the bench |
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/`, `scripts/` | layout flow, tool layer, checks |
