@@ -49,8 +49,10 @@ if ! gatesyn ref --top "$top" $(for lib in $liberty $blocks; do echo --lib $lib;
   exit 1
 fi
 
-# NETLIST
-python3 - "$netlist" in/netlist.v "$top" $removed <<'SCRIPT' || { echo "FAIL  equivalence of $top: no netlist to compare" | tee summary.txt; exit 1; }
+# NETLISTS
+# strip_ports SOURCE TARGET: a copy of a netlist without the removed ports
+strip_ports() {
+  python3 - "$1" "$2" "$top" $removed <<'SCRIPT'
 import re
 import sys
 
@@ -70,17 +72,40 @@ for name in sys.argv[4:]:
         sys.exit("no output %s in %s" % (name, source))
 open(target, "w").write(text)
 SCRIPT
+}
+strip_ports "$netlist" in/netlist.v || { echo "FAIL  equivalence of $top: no netlist to compare" | tee summary.txt; exit 1; }
+
+# A layout's netlist is paired register by register with the synthesized netlist beside the stages, whose own
+# strict run against the RTL is the synthesized top's check. Paired with the RTL directly, the layout's flops,
+# which show their state at QN, left the reset registers of one pipe with no polarity that the prover would
+# choose, and every register behind them unpaired.
+synthesized=$(realpath -m "$stages/../$top.v")
+paired=reference
+if [ "$netlist" != "$synthesized" ]; then
+  [ -f "$synthesized" ] || { echo "FAIL  equivalence of $top: no synthesized netlist $synthesized" | tee summary.txt; exit 1; }
+  strip_ports "$synthesized" in/synthesized.v || { echo "FAIL  equivalence of $top: no synthesized netlist to pair with" | tee summary.txt; exit 1; }
+  paired=synthesized
+fi
 
 # JOBS
 # The replace run proves the outputs and the blocks' pins with registers free, as for the partition. The
 # strict run pairs every register one to one and proves its next state, which covers the adder trees of the
 # credit tracker that a random-cycle comparison leaves undecided. The flops show their state at QN, so
-# strict pairing allows either polarity, which eqcheck takes only with plain clocks and resets.
+# strict pairing with the RTL allows either polarity, which eqcheck takes only with plain clocks and resets.
+# A layout's netlist and the synthesized one use the same flops, and are paired with the same polarity.
 quoted=$(for lib in $liberty $blocks; do printf "'%s', " "$lib"; done | sed 's/, $//')
 sed -e "s|@TOP@|$top|" -e "s|@LIBERTY@|$quoted|" "$job" > common.yaml
 { cat common.yaml; printf 'mode: replace\nreport_json: report.json\nlog_file: eqcheck.log\n'; } > job.yaml
-{ cat common.yaml; printf 'mode: strict\nregisters: paired\npolarity: either\ncontrols: plain\n'
-  printf 'report_json: strict_report.json\nlog_file: strict_eqcheck.log\n'; } > strict_job.yaml
+if [ $paired = synthesized ]; then
+  sed -e "s|'in/reference.v', 'in/reference.v.boxes'|'in/synthesized.v', 'in/reference.v.boxes'|" -e '/^hints:/d' common.yaml
+  printf 'mode: strict\nregisters: paired\npolarity: same\ncontrols: plain\n'
+  strict_name=strict-to-synthesis
+else
+  cat common.yaml
+  printf 'mode: strict\nregisters: paired\npolarity: either\ncontrols: plain\n'
+  strict_name=strict
+fi > strict_job.yaml
+printf 'report_json: strict_report.json\nlog_file: strict_eqcheck.log\n' >> strict_job.yaml
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 strict=0
@@ -90,7 +115,7 @@ eqcheck --config strict_job.yaml > strict_run.log 2>&1 || strict=$?
 # For each run the verdict line of its log, and from its report the compare points, the open ones and the
 # reasons. Only a run that exits 0 with every compare point proven passes.
 summary=0
-python3 - "$top" replace "$status" run.log report.json strict "$strict" strict_run.log strict_report.json \
+python3 - "$top" replace "$status" run.log report.json $strict_name "$strict" strict_run.log strict_report.json \
   > summary.txt <<'SCRIPT' || summary=$?
 import json
 import sys
@@ -124,9 +149,9 @@ for at in range(0, len(runs), 4):
         continue
     if passed:
         print("PASS  %s equivalence of %s: exit 0, %d of %d compare points proven (%d outputs, %d pins of boxes),"
-              " %d registers in the RTL and %d in the netlist"
+              " %d registers in the %s and %d in the netlist"
               % (name, top, compared, comparable, counted["outputs_compared"], counted["box_pins_compared"],
-                 stores[0], stores[1]))
+                 stores[0], "synthesized netlist" if name == "strict-to-synthesis" else "RTL", stores[1]))
     else:
         print("FAIL  %s equivalence of %s: exit %d, %s; no compare point counts as proven, %d undecided"
               % (name, top, status, report["verdict"], undecided))
