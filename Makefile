@@ -182,8 +182,9 @@ equivalence-top: synth-top
 
 .PHONY: equivalence-top
 
-# The top's routed netlist against its RTL in the same way, for each revision; in the metal revision this is
-# the netlist that the spare-cell change left.
+# The top's routed netlist against its RTL, for each revision: once with registers free, and once register by
+# register against the synthesized netlist, whose own run against the RTL is equivalence-top. In the metal
+# revision this is the netlist that the spare-cell change left.
 equivalence-routed-top: gds-eco-top synth-top
 	$(call equivalence_routed_top,$(TOP)/equivalence_routed,voq_top,$(TOP_ECO_RESULTS)/6_final.v,$(TOP)/synth/stages,$(TOP_BLOCKS),$(TOP_RTL))
 
