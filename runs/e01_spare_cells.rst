@@ -93,5 +93,5 @@ Not checked here
 - The top's synthesized cell count moved from 26,728 to 26,785 in the final. Synthesis of the top
   reads the partition's placed timing views, which changed with the partition's layout. The spares
   enter at the floorplan and are not in the synthesized netlist.
-- The whole sign-off of both levels with the final constraints is the release run's (record s13 to
-  s17).
+- The whole sign-off of both levels with the final constraints is the release run's (record s18 to
+  s22).

@@ -61,10 +61,14 @@ Result of run 4
      u_pipe0/reg_addr[2]                                  46.3 ->  17.9 ps (-28.4)
    min fast: worst 10.1 ps before, 10.1 ps after
 
-The routed netlist is equal to the metal1 RTL in both runs of the equivalence check (3002 of 3002
-compare points, 3717 registers in the RTL and 3814 in the netlist with the spare flops). The final's
-routed netlist against the metal1 RTL fails, with the three changed registers among the points that
-differ:
+The working build's final top held 248,239 components. The release run's (s21, s22) holds 247,768, and
+the stage gave the same 22 spares and 47 nets there. In that run the routed metal1 netlist equals the
+metal1 RTL in the replace run of the equivalence check (3002 of 3002 compare points, 3717 registers in
+the RTL and 3814 in the netlist with the spare flops), and its synthesized netlist in the strict run
+(10436 of 10436). The strict run against the RTL itself gave no answer on the routed final and metal1
+tops, which is why it now pairs with the synthesized netlist (record s13 to s16). In the working build,
+the final's routed netlist against the metal1 RTL fails, with the three changed registers among the
+points that differ:
 
 .. code-block:: text
 
@@ -77,4 +81,4 @@ Open
 - The worst path after the fix is pipe 0's register bus, whose source net gained the patch's load.
   The stage takes a register's output from the net of its buffer tree nearest the spare, and that net
   also feeds the bus. A leaf net nearer the register block was not sought.
-- Sign-off's figures are those of the release run (record s13 to s17).
+- Sign-off's figures are those of the release run (record s18 to s22).

@@ -40,3 +40,12 @@ e01_final_top_scan_budgets,6_final,43.5,0.0,10.1,0,0,
 m01_run2,6_final,-62.7,-62.7,10.1,0,0,
 m01_run3,6_final,3.3,0.0,10.1,0,0,
 m01_run4,6_final,17.9,0.0,10.1,0,0,
+s13_base_partition_signoff,signoff,78.8,0.0,8.8,0,0,5335.0
+s14_base_top_signoff,signoff,49.2,0.0,8.9,0,0,7242.5
+s15_final_partition_signoff,signoff,64.7,0.0,9.7,0,0,5715.7
+s16_final_top_signoff,signoff,46.2,0.0,10.1,0,0,7083.4
+s18_base_partition_signoff,signoff,78.8,0.0,8.8,0,0,5335.0
+s19_base_top_signoff,signoff,49.2,0.0,8.9,0,0,7242.5
+s20_final_partition_signoff,signoff,64.7,0.0,9.7,0,0,5715.7
+s21_final_top_signoff,signoff,46.2,0.0,10.1,0,0,7083.4
+s22_metal1_top_signoff,signoff,17.8,0.0,10.1,0,0,7083.4
