@@ -66,7 +66,7 @@ of the clusters used, the 3 old next-state nets and 18 nets of the registers' ou
 buffer trees (``core_rst_top_n`` is read from two of its nets). The incremental global route and the detailed router routed them again with no violation,
 and moved the wires of 46 neighbouring nets as well. The metal-only check
 (``scripts/check_metal_only.py``, own check ``check-metal-only``) compares the final's routed DEF
-with metal1's: every one of the 248,239 components has the same name, master, place, orientation
+with metal1's: every one of the 247,768 components (run s22) has the same name, master, place, orientation
 and status, and the die, rows, tracks, pins, macros, special nets and via definitions are
 identical.
 
@@ -112,7 +112,33 @@ sign-off times them.
      - +10.1 ps
      - unchanged; ``response_data[1]`` hold goes from +46.8 to +35.6 ps
 
-These are the flow's figures. Sign-off's are in the release record.
+These are the flow's figures. Sign-off gives the same picture (runs s21 and s22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final (s21)
+     - metal1 (s22)
+   * - setup, SS, worst path
+     - +46.2 ps, ``reg_addr[2]`` to pipe 0
+     - +17.8 ps, the same path
+   * - output setup, SS
+     - +99.1 ps, ``scan_out[0]``
+     - +99.4 ps, ``scan_out[0]``
+   * - hold, FF
+     - +10.1 ps
+     - +10.1 ps
+   * - static drop, VDD and VSS
+     - 1.564% and 1.482%
+     - 1.564% and 1.482%
+   * - power on the workload
+     - 326.2 mW
+     - 326.2 mW
+
+The own flat timing check, which reads the partitions' routed netlists in place of their views, fails
+on metal1 by 15.1 ps at ``scan_out[0]`` (+1.2 ps on the final). The data path is the final's, and the
+port's budget moved with the register that the check takes as its clock reference (record s18 to s22).
 
 What was not checked
 --------------------
@@ -123,3 +149,4 @@ What was not checked
   used: ``response_data[1]`` keeps 66.8 ps.
 - Only the functional mode's setup and hold were compared endpoint by endpoint. Sign-off times the
   shift mode as well.
+- The flat timing check of metal1 fails at ``scan_out[0]``, and stands in ``signoff/pending``.
