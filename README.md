@@ -11,7 +11,7 @@ occupancy counters and an AHB-Lite register slave. The target is ASAP7 at 900 MH
 
 ![Routed final top: eight partitions in one column, the east spine, the north and south bands](doc/images/voq_top_routed.png)
 
-The routed top of the final revision (run s12), whole die without its supply grid: the eight partitions
+The routed top of the final revision (run s16), whole die without its supply grid: the eight partitions
 in one column with pipe 0 at the north, the channels between them, the credit tracker and skid buffers
 in the north band, the AHB-Lite slave in the south band and the east spine with the occupancy hub and
 register block at mid-height. The vertical wires over the partitions are the top's M7. The picture is
@@ -19,82 +19,108 @@ drawn by `make final-images-routed`.
 
 ## Status
 
-**Release 1.1** is commit `e1c6b60`. One `make signoff` on a clean clone of commit `8190e5f`, with an
-empty build folder, built both levels of both revisions from the RTL to GDS, gave SIGNOFF PASS for the
-base partition (s09), the base top (s10), the final partition (s11) and the final top (s12), and passed
-every own check after each, the final's DEF comparison with the base included. The commits after
-`8190e5f` change only records and documents. Figures name the run that made them; `runs/` holds a record
-of each, `runs/signoff.csv` the figures that these runs recorded, and `runs/signoff_release_1_0.csv`
-those of release 1.0 (s05 to s08) for comparison.
+**Release 1.2** is commit `6221833`. It adds spare cells to both levels and a first metal-only change of
+the final top, the revision `metal1`. One `make signoff` on a clean clone of that commit, with an empty
+build folder, built both levels of the base and the final and the metal revision's top from the RTL to
+GDS in 161 minutes, and gave SIGNOFF PASS for the base partition (s18), the base top (s19), the final
+partition (s20), the final top (s21) and the metal revision's top (s22). Every own check of the base and
+the final passed, the final's DEF comparison with the base included. Of the metal revision's own checks,
+the metal-only comparison, the equivalence and all others passed but flat timing, which misses setup by
+15.1 ps at the output `scan_out[0]` and stands in `signoff/pending`, so the run ended with exit 2 and
+the metal revision is not closed (record s18 to s22). The commits after `6221833` change only records,
+documents and the pending list. Figures name the run that made them; `runs/` holds a record of each,
+`runs/signoff.csv` the figures that s18 to s22 recorded, and `runs/signoff_release_1_1.csv` and
+`runs/signoff_release_1_0.csv` those of the earlier releases.
 
-- **Both revisions are signed off at both levels** (s09 to s12). CI (`.ci/run`, 24 steps) passed on a
-  clean clone of `e1c6b60` in 12.6 minutes.
-- Release 1.1 changes no function, and the testbench, the model and the final revision's bench patch
-  are locked as released in 1.0 (sign-off's `lock` check passes).
-- **Departure lanes.** The top's setup margin at SS is now +36.6 ps (base) and +47.2 ps (final), against
-  +40.5 and +12.3 ps in 1.0. Each skid buffer stands under its own north pins, so the lanes to pipes 4
-  to 7 no longer run west and back along the north band, and the flow extracts the routed layout with
-  the kit's via resistance as sign-off does, so the ECO's margin is the one sign-off sees (record l01).
-- **Equivalence of the top.** Sign-off's RTL check of the top rests 39 of its 14,153 compare points
-  (`u_credit_tracker.source_change`) on 20,000 random cycles. The project's own equivalence check
-  (`make equivalence-top`) proves the synthesized top equal to its RTL in both revisions, register by
-  register, those 39 included.
-- The RTL is frozen at commit `113e28e` (record r01), with one change for the AHB-Lite reset rule
-  (finding R13, record r02). The final revision is a patch on a copy of that RTL (`eco/final`).
-- Both revisions have the frozen outlines: partition die 151.2 x 76.68 um, top die 204.12 x 766.26 um.
-  The DEF comparison script shows that the final's outlines, pins and macro placements match the base's
-  at both levels. Nothing stands in `signoff/pending`.
+- **Both revisions are signed off at both levels** (s18 to s21). **The metal revision's top passes
+  sign-off** (s22) **and one own check fails** (`metal1-flat-timing` in `signoff/pending`). CI (`.ci/run`,
+  27 steps) passed on a clean clone of `6221833` in 21.5 minutes, beside the release run.
+- The testbench, the model and the final revision's bench patch are locked as released in 1.0 (sign-off's
+  `lock` check passes). The metal revision's RTL, model and bench changes are a patch of their own in
+  `eco/metal1`.
+- **Spare cells.** Clusters of 20 cells (inverters, buffers, NAND2, NOR2, AOI and OAI, AO22, XOR2, tie
+  cells and a flop) are placed and fixed before placement, every input on its cluster's tie cell: 22
+  clusters (440 cells, 35.6 um2) in each partition, so that every row site lies within 20 um of one (42 um
+  in the macro channels), and 97 clusters (1,940 cells, 156.9 um2) over every row of the top's own logic.
+  Their leakage in sign-off's power runs is 0.25 uW a partition and 1.09 uW in the top, 3.1 uW in all
+  (s20, s21). The plan is in the specification, section Spare cells, and record e01.
+- **Metal revision.** `metal1` reads 0x564F5102 from `ID`, and completes a read of an unmapped offset of
+  the top window with OKAY and zero. A scripted stage on the final's routed top rewires 22 of the spares
+  and routes the 47 changed nets again (`doc/metal1_change.rst`, record m01). The metal-only check finds
+  every one of the 247,768 components of the final in place, with the same master, orientation and status,
+  and the die, rows, pins, macros and fill unchanged (s22 layout). The change takes the top's worst setup
+  path, the register bus to pipe 0, from +46.2 ps (s21) to +17.8 ps (s22).
+- **Worst paths of the tops.** Release 1.1's worst base path ran from the credit tracker's read balance
+  to the register block's response register; record l01 now says so, where it runs and what limits it,
+  and why the lane to pipe 3 lost margin to the skid strip. The flow's extraction reads the via
+  resistances from the platform's RC settings at run time.
+- Both revisions keep the frozen outlines: partition die 151.2 x 76.68 um, top die 204.12 x 766.26 um. The
+  DEF comparison script shows that the final's outlines, pins and macro placements match the base's at
+  both levels.
 
 Still open or not checked:
 
+- The metal revision's flat timing misses setup at SS by 15.1 ps at `scan_out[0]` (own check, s22
+  layouts), where sign-off gives +99.4 ps. The data path is the final's. The port's budget counts from the
+  register nearest the mean clock arrival of the flat design, and that reference moved from pipe 7 to
+  pipe 2 with the changed nets' parasitics, which took 16 ps of clock pessimism credit. A metal-only
+  change keeps the path's cells, so the fix belongs in a new final layout whose repair is given the flat
+  reading of the scan outputs' budgets.
+- The final partition's utilization is 51.99% of the 52% bound with the spares counted (own check, s20
+  layout), which leaves 0.66 um2. A larger final drop would have to give up spares.
+- The top's synthesized cell count moved from 26,437 to 27,158 (base) and from 26,728 to 26,785 (final),
+  because the top's synthesis reads the partition's timing views, which changed with its layout. The
+  spares are not in the synthesized netlist, and the top's RTL with release 1.1's views synthesizes to
+  26,445 cells.
+- The metal revision's fix used the spares nearest the changed registers and was not compared with
+  another choice. Its worst path, the register bus to pipe 0, carries the new decode's load and keeps
+  +17.8 ps (s22).
+- Flat timing gives output ports about 100 ps less than sign-off, because their budgets follow the mean
+  clock arrival of the registers that a run reads: `scan_out[0]` reads +1.2 ps in the flat check of the
+  final and +99.1 ps in s21 (record s18 to s22).
 - The register files have a typical view only, so timing through them is derated by 10% and their power
   rests on their Liberty clock energy plus the specification's 3 mW. Power and drop figures are estimates
   for that reason.
-- Sign-off's DRC deck runs on a sample of windows: 36 of the partition's 128 and 324 of the top's 1,617.
-  Markers in the rules that stock blocks also break (14 rules at the top) are not judged, and ASAP7 has
-  no LVS deck, so LVS traces metal and vias to the cells' pins without extracting devices.
+- Sign-off's DRC deck runs on a sample of windows. Markers in the rules that stock blocks also break are
+  not judged, and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins without
+  extracting devices.
 - Sign-off's crossing check does not search the shift mode, which only shifts the chains.
 - The top's equivalence holds the scan enable low and leaves out glitches on clocks and resets and the
-  crossings between the clocks, which are left to the crossing check and the testbench. It covers the
-  synthesized top with the partitions compared at their pins. Sign-off's equivalence check compares the
-  routed top with the synthesized one, also with the scan enable held low.
-- Each revision's power comes from its own testbench workload, and the final's bench writes a marking
-  profile first, so the two revisions' power figures are not compared (`doc/final_cost.rst`).
-- The mutant survivors listed in the run records (reset values that the first edge overwrites, an
-  in-flight flag that only adds a read, and a clock gate's test enable, which acts only with `scan_en`
-  high) change nothing the interface defines at the pins. The final partition is one survivor above the
-  85% bar, and a mutant proof that is limited in processor time can go undecided on a busy machine.
-- In the base, the lane to pipe 6 still lies 2.6 ps above the top's worst path, and the two revisions'
-  lanes to pipes 4 to 7 differ by 58 to 84 ps, from the sizing and spacing of repair's repeaters
-  (record l01). The ECO repairs with a 40 ps margin on sign-off's own parasitics, and the base ends at
-  +36.1 ps once the wires of its new cells are extracted (+36.6 ps in sign-off).
+  crossings between the clocks, which are left to the crossing check and the testbench.
+- Each revision's power comes from its own testbench workload, so the revisions' power figures are not
+  compared (`doc/final_cost.rst`).
+- The mutant survivors listed in the run records change nothing the interface defines at the pins. The
+  final partition is one survivor above the 85% bar.
 
 ## Targets and measured results
 
-| target | required | base | final |
-| --- | --- | --- | --- |
-| core clock at SS, partition | 1.111 ns, slack >= 0 | setup +53.4 ps, hold +6.6 ps (FF), every mode and corner (s09) | setup +61.0 ps, hold +8.9 ps (FF), every mode and corner (s11) |
-| core clock at SS, top | 1.111 ns, slack >= 0 | setup +36.6 ps, hold +10.1 ps (FF), every mode and corner (s10) | setup +47.2 ps, hold +10.1 ps (FF), every mode and corner (s12) |
-| fabric clock | 2.0 ns, 60 ps setup uncertainty | met in every mode and corner (s10) | met in every mode and corner (s12) |
-| flat timing across the hierarchy | slack >= 0 | setup +29.5 ps SS, hold +4.8 ps FF (own check, s10 layouts) | setup +45.0 ps SS, hold +8.0 ps FF (own check, s12 layouts) |
-| SLVT share | at most 32% of cells | 1.6% partition, 22.7% top's own, 6.5% whole (own check, s10 layouts) | 1.9% partition, 23.1% top's own, 6.3% whole (own check, s12 layouts) |
-| partition outline | about 2:1, 52% for the final | 151.2 x 76.68 um, 48.2% (own check, s09 layout) | same outline, 51.5% (own check, s11 layout) |
-| outline, pins and macros of the final | as in base | | match at both levels (own check `compare-def`, s11 and s12 layouts) |
-| channels between partitions | at most 12 um | 11.88 um (own check) | 11.88 um (own check) |
-| static IR drop, partition | 0.8% of the 3% | 0.38% VDD, 0.48% VSS (s09) | 0.35% VDD, 0.42% VSS (s11) |
-| static IR drop, top | 2.2% of the 3% | 1.69% VDD, 1.60% VSS in sign-off (s10); 0.37% in the own check | 1.56% VDD, 1.48% VSS in sign-off (s12); 0.31% in the own check |
-| throughput | 8 decisions and 8 departures a cycle | 8.000 and 8.000 (s09, s10) | 8.000 and 8.000 (s11, s12) |
-| decision latency | at most 7 cycles | 6 (s09, s10) | 6 (s11, s12) |
-| occupancy lag | at most 5 cycles | 5 (s09, s10) | 5 (s11, s12) |
-| partition size | about 22,000 cells; final about 8% more | 19,959 after synthesis (s09) | 22,226 after synthesis (s11), +11.4% |
-| top size | about 14,000 cells of its own | 26,437 after synthesis (s10) | 26,728 after synthesis (s12) |
-| coverage | 90% lines and branches | partition 100/100, top 98.9/97.3 (s09, s10) | partition 100/100, top 99.0/97.5 (s11, s12) |
-| mutants | 85% all, 70% control | partition 90/100, top 93.3/100 (s09, s10) | partition 86.7/100, top 96.7/100 (s11, s12) |
-| scan | full scan, 4 chains a partition | every chain of the six shifts intact (own check, s10 layouts) | every chain of the six shifts intact (own check, s12 layouts) |
-| power | estimate 50 to 80 mW a partition | 42.0 mW a partition, 353.7 mW in all (s09, s10) | 38.8 mW a partition, 325.7 mW in all, on a workload that marks packets (s11, s12) |
-| whole sign-off | SIGNOFF PASS at both levels | PASS and PASS (s09, s10) | PASS and PASS (s11, s12) |
+| target | required | base | final | metal1 (top) |
+| --- | --- | --- | --- | --- |
+| core clock at SS, partition | 1.111 ns, slack >= 0 | setup +78.8 ps, hold +8.8 ps (FF), every mode and corner (s18) | setup +64.7 ps, hold +9.7 ps (FF), every mode and corner (s20) | the final's partition (s20) |
+| core clock at SS, top | 1.111 ns, slack >= 0 | setup +49.2 ps, hold +8.9 ps (FF), every mode and corner (s19) | setup +46.2 ps, hold +10.1 ps (FF), every mode and corner (s21) | setup +17.8 ps, hold +10.1 ps (FF), every mode and corner (s22) |
+| fabric clock | 2.0 ns, 60 ps setup uncertainty | met in every mode and corner (s19) | met in every mode and corner (s21) | met in every mode and corner (s22) |
+| flat timing across the hierarchy | slack >= 0 | setup +14.9 ps SS, hold +8.7 ps FF (own check, s19 layouts) | setup +1.2 ps SS, hold +9.7 ps FF (own check, s21 layouts) | setup -15.1 ps SS at `scan_out[0]`, listed in `signoff/pending`; hold +9.7 ps FF (own check, s22 layouts) |
+| SLVT share | at most 32% of cells | 1.4% partition, 20.0% top's own, 5.8% whole (own check, s19 layouts) | 1.4% partition, 19.9% top's own, 5.4% whole (own check, s21 layouts) | 1.4% partition, 19.9% top's own, 5.4% whole (own check, s22 layouts) |
+| partition outline | about 2:1, 52% for the final | 151.2 x 76.68 um, 48.6% with spares (own check, s18 layout) | same outline, 51.99% with spares (own check, s20 layout) | the final's |
+| outline, pins and macros of the final | as in base | | match at both levels (own check `compare-def`, s20 and s21 layouts) | match (own check, s22 layout) |
+| metal-only change | no cell added, removed, moved or resized | | | 247,768 components unchanged, 47 nets reconnected, 46 rerouted (own check, s21 and s22 layouts) |
+| channels between partitions | at most 12 um | 11.88 um (own check) | 11.88 um (own check) | 11.88 um |
+| static IR drop, partition | 0.8% of the 3% | 0.38% VDD, 0.48% VSS (s18) | 0.34% VDD, 0.42% VSS (s20) | the final's (s20) |
+| static IR drop, top | 2.2% of the 3% | 1.69% VDD, 1.60% VSS in sign-off (s19); 0.39% in the own check | 1.56% VDD, 1.48% VSS in sign-off (s21); 0.33% in the own check | 1.56% VDD, 1.48% VSS in sign-off (s22); 0.33% in the own check |
+| throughput | 8 decisions and 8 departures a cycle | 8.000 and 8.000 (s18, s19) | 8.000 and 8.000 (s20, s21) | 8.000 and 8.000 (s22) |
+| decision latency | at most 7 cycles | 6 (s18, s19) | 6 (s20, s21) | 6 (s22) |
+| occupancy lag | at most 5 cycles | 5 (s18, s19) | 5 (s20, s21) | 5 (s22) |
+| partition size | about 22,000 cells; final about 8% more | 19,959 after synthesis (s18) | 22,226 after synthesis (s20), +11.4% | the final's |
+| top size | about 14,000 cells of its own | 27,158 after synthesis (s19) | 26,785 after synthesis (s21) | 27,404 after synthesis of the metal1 RTL (s22); the layout keeps the final's cells |
+| spare cells | by the plan | 440 a partition, 1,940 in the top (own check) | 440 a partition, 1,940 in the top (own check) | 22 of the top's used |
+| coverage | 90% lines and branches | partition 100/100, top 98.9/97.3 (s18, s19) | partition 100/100, top 99.0/97.5 (s20, s21) | top 99.3/98.0 (s22) |
+| mutants | 85% all, 70% control | partition 90/100, top 93.3/100 (s18, s19) | partition 86.7/100, top 96.7/100 (s20, s21) | top 96.7/100 (s22) |
+| scan | full scan, 4 chains a partition | every chain of the six shifts intact (own check, s19 layouts) | every chain of the six shifts intact (own check, s21 layouts) | every chain of the six shifts intact (own check, s22 layouts) |
+| power | estimate 50 to 80 mW a partition | 42.0 mW a partition, 353.9 mW in all (s18, s19) | 38.9 mW a partition, 326.2 mW in all, on a workload that marks packets (s20, s21) | 326.2 mW in all (s22) |
+| whole sign-off | SIGNOFF PASS at both levels | PASS and PASS (s18, s19) | PASS and PASS (s20, s21) | PASS (s22) |
 
-The cost of the final revision against the base is in `doc/final_cost.rst`.
+The cost of the final revision against the base is in `doc/final_cost.rst`, and the metal revision's
+change in `doc/metal1_change.rst`.
 
 ## Building and testing
 
