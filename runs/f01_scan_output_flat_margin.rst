@@ -29,9 +29,11 @@ three cells down and routed 99 nets again.
 Of the path's 534 ps from the clock edge to the port, 424 ps lie inside pipe 6: the register's
 clock-to-output (78 ps), five hold buffers (158 ps), four inverters, the first two driving seven loads
 each (140 ps), and the output buffer (48 ps). The top's part is 110 ps after the trial, so the top alone
-cannot give the path a margin that outlasts the reference's moves. The next attempt belongs in the
-partition: the chain's output taken from the register ahead of the buffers and inverters, with its hold
-judged against the top's clock arrival rather than padded in the partition. That changes the final
+cannot give the path a margin that outlasts the reference's moves. In the final partition's netlist the
+hold buffers and the first two inverters carry the register's functional loads (AO222, AO332, OA222 and
+OA332 gates), and the partition's ``scan_out[0]`` taps the second inverter's net through two more. The
+next attempt belongs in the partition: the chain's output taken from the register ahead of those
+buffers and inverters. That changes the final
 partition, and with it every layout of the final and the metal revision.
 
 .. list-table::
