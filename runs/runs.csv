@@ -50,3 +50,4 @@ s20_final_partition_signoff,signoff,64.7,0.0,9.7,0,0,5715.7
 s21_final_top_signoff,signoff,46.2,0.0,10.1,0,0,7083.4
 s22_metal1_top_signoff,signoff,17.8,0.0,10.1,0,0,7083.4
 f01_final_top_scan_output_margin,6_final,29.2,0.0,10.1,0,0,
+f02_final_scan_output_buffer,6_final,39.5,0.0,10.2,0,0,
