@@ -64,10 +64,12 @@ Still open or not checked:
   layouts), where sign-off gives +99.4 ps. The data path is the final's. The port's budget counts from the
   register nearest the mean clock arrival of the flat design, and that reference moved from pipe 7 to
   pipe 2 with the changed nets' parasitics, which took 16 ps of clock pessimism credit. A metal-only
-  change keeps the path's cells. A repair budget for the scan outputs on the final top gained 14.7 ps and
-  left the final's flat check at -0.45 ps (record f01, not kept). 424 ps of the path lie inside the
-  partition, where the chain's output taps the register's functional net behind five hold buffers, so
-  the next attempt is a change of the partition's chain output, and with it new layouts of the final.
+  change keeps the path's cells. Two attempts on new layouts of the final were tried and not kept. A
+  repair budget for the scan outputs on the final top gained 14.7 ps and left the final's flat check at
+  -0.45 ps (record f01). A buffer of its own for each partition chain's output gave the scan outputs
+  115 ps or more, but the new layouts left `arr7_ready` 3.8 ps short in the final's flat check (record
+  f02). Every output port reads tighter flat than in the layout's repair, and the third attempt is to
+  give the top's repair the flat reading of the outputs' budgets.
 - The final partition's utilization is 51.99% of the 52% bound with the spares counted (own check, s20
   layout), which leaves 0.66 um2. A larger final drop would have to give up spares.
 - The top's synthesized cell count moved from 26,437 to 27,158 (base) and from 26,728 to 26,785 (final),
