@@ -111,9 +111,9 @@ base_layout="synth-partition place-partition equivalence-partition check-floorpl
 base_early="early-partition early-top"
 final_layout="final-place-partition final-equivalence-partition final-check-floorplan early-partition-final compare-def-fails
   final-equivalence-top"
-metal1="metal1-source check-metal-only-fails function-top-metal1"
+metal1="check-metal-only-fails"
 top_final="function-top-final"
-top_base="function-top"
+top_base="function-top metal1-source function-top-metal1"
 partitions="function-partition function-partition-final"
 
 # Listed steps that no group names run at the end
@@ -137,7 +137,7 @@ in_order $first
   wait
 ) &
 
-# Final layout, then the metal revision's function checks on the same cores, which the layouts leave early
+# Final layout, then the metal-only check's bad inputs
 (
   pin "$CI_LAYOUT_CPUS"
   in_order $final_layout
@@ -150,6 +150,7 @@ in_order $first
   in_order $top_final
 ) &
 
+# The base top's function checks, then the metal revision's, whose copy of the source is made first
 (
   pin "$CI_TOP_BASE_CPUS"
   in_order $top_base
