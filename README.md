@@ -34,7 +34,9 @@ documents and the pending list. Figures name the run that made them; `runs/` hol
 
 - **Both revisions are signed off at both levels** (s18 to s21). **The metal revision's top passes
   sign-off** (s22) **and one own check fails** (`metal1-flat-timing` in `signoff/pending`). CI (`.ci/run`,
-  27 steps) passed on a clean clone of `6221833` in 21.5 minutes, beside the release run.
+  27 steps) passed on a clean clone of `6221833` in 21.5 minutes beside the release run, and on a clean
+  clone of `b7b093a`, whose later commits change only documents, in 21.3 minutes. Its longest group is
+  the base top's function checks followed by the metal revision's (523 and 755 s on four cores).
 - The testbench, the model and the final revision's bench patch are locked as released in 1.0 (sign-off's
   `lock` check passes). The metal revision's RTL, model and bench changes are a patch of their own in
   `eco/metal1`.
