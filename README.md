@@ -26,11 +26,11 @@ GDS in 161 minutes, and gave SIGNOFF PASS for the base partition (s18), the base
 partition (s20), the final top (s21) and the metal revision's top (s22). Every own check of the base and
 the final passed, the final's DEF comparison with the base included. Of the metal revision's own checks,
 the metal-only comparison, the equivalence and all others passed but flat timing, which misses setup by
-15.1 ps at the output `scan_out[0]` and stands in `signoff/pending`, so the run ended with exit 2 and
-the metal revision is not closed (record s18 to s22). The commits after `6221833` change only records,
-documents and the pending list. Figures name the run that made them; `runs/` holds a record of each,
-`runs/signoff.csv` the figures that s18 to s22 recorded, and `runs/signoff_release_1_1.csv` and
-`runs/signoff_release_1_0.csv` those of the earlier releases.
+15.1 ps at the output `scan_out[0]` and stands in `signoff/pending`, so the run ended with exit 2 and the
+metal revision is not closed (record s18 to s22). The commits after `6221833` change only records,
+documents, the pending list and the order of CI's steps. Figures name the run that made them; `runs/`
+holds a record of each, `runs/signoff.csv` the figures that s18 to s22 recorded, and
+`runs/signoff_release_1_1.csv` and `runs/signoff_release_1_0.csv` those of the earlier releases.
 
 - **Both revisions are signed off at both levels** (s18 to s21). **The metal revision's top passes
   sign-off** (s22) **and one own check fails** (`metal1-flat-timing` in `signoff/pending`). CI (`.ci/run`,
