@@ -437,7 +437,8 @@ TOP_ROUTE_ENV    = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_SDC=$(TOP_SCAN) PA
 
 .PHONY: cts-top grt-top route-top gds-top
 
-cts-top: place-top
+# The tree and everything after it read the partition's routed views.
+cts-top: place-top routed-views-partition
 	$(TOP_STAGE) $(TOP_RESULTS)/4_cts.stamp $(TOP_RESULTS)/4_cts.def \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_COMMON) $(TOP_CTS_HOOKS) -- \
 	  $(TOP_ROUTE_ENV) $(call top_steps,4_1_cts 4_cts)
