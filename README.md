@@ -28,7 +28,8 @@ the final passed, the final's DEF comparison with the base included. Of the meta
 the metal-only comparison, the equivalence and all others passed but flat timing, which misses setup by
 15.1 ps at the output `scan_out[0]` and stands in `signoff/pending`, so the run ended with exit 2 and the
 metal revision is not closed (record s18 to s22). The commits after `6221833` change only records,
-documents, the pending list and the order of CI's steps. Figures name the run that made them; `runs/`
+documents, the pending list, the order of CI's steps, and the clock tree's wait for the partition's routed
+views in the Makefile, which changes no layout. Figures name the run that made them; `runs/`
 holds a record of each, `runs/signoff.csv` the figures that s18 to s22 recorded, and
 `runs/signoff_release_1_1.csv` and `runs/signoff_release_1_0.csv` those of the earlier releases.
 
@@ -70,8 +71,10 @@ Still open or not checked:
   repair budget for the scan outputs on the final top gained 14.7 ps and left the final's flat check at
   -0.45 ps (record f01). A buffer of its own for each partition chain's output gave the scan outputs
   115 ps or more, but the new layouts left `arr7_ready` 3.8 ps short in the final's flat check (record
-  f02). Every output port reads tighter flat than in the layout's repair, and the third attempt is to
-  give the top's repair the flat reading of the outputs' budgets.
+  f02). The ready outputs carry hold buffers from the global route stage's repair that the routed top
+  does not need (`arr1_ready`: four buffers, 108 ps at SS, with 96.4 ps of hold slack at FF; record f05),
+  so the third attempt is the partition's chain output buffers of f02 together with a repair step on the
+  routed top that takes such hold buffers out of core-clock outputs. It has not been built.
 - The final partition's utilization is 51.99% of the 52% bound with the spares counted (own check, s20
   layout), which leaves 0.66 um2. A larger final drop would have to give up spares.
 - The top's synthesized cell count moved from 26,437 to 27,158 (base) and from 26,728 to 26,785 (final),
