@@ -476,7 +476,9 @@ bounded by a 1.0 ns maximum delay.
 The design has full mux-D scan. Clock gates are integrated clock-gate cells behind a
 wrapper, with the test enable tied to ``scan_en``. Each partition has four chains.
 Both levels declare their scan ports in the RTL, with the outputs tied low, and
-layout stitches the flops between them. The top's RTL joins the partitions' chains
+layout stitches the flops between them. A partition chain's last flop drives its
+port through a buffer of its own beside it, so that the port's wire and hold buffers
+stay off the flop's functional net. The top's RTL joins the partitions' chains
 (see Floorplan for the order), and layout adds the top's own, one for each clock
 domain. No chain crosses a domain, and none ends on a synchronizer's first
 stage.

@@ -1,6 +1,7 @@
 # SCAN
 export SCAN_CHAINS = 4
 export SCAN_BAND   = 5
+export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1

@@ -25,13 +25,23 @@ proc output_net {inst} {
   return [$pin getNet]
 }
 
-# The RTL ties each scan output low. The port leaves its tie for the chain's last flop, and ties that
-# drive nothing else go.
-proc chain_output {name net} {
-  set port [[ord::get_db_block] findBTerm $name]
+# The RTL ties each scan output low. The port leaves its tie for a buffer beside the chain's last flop,
+# and ties that drive nothing else go. The buffer keeps the port's wire and its hold buffers off the flop's
+# functional net. Repair must keep it, or the port joins that net again.
+proc chain_output {name net flop} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)] [$flop getName]_scan_out]
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block [$flop getName]_scan_out]
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
+
+  set port [$block findBTerm $name]
   set tied [$port getNet]
   $port disconnect
-  $port connect $net
+  $port connect $output
   if {$tied eq "NULL" || [llength [$tied getBTerms]]} return
   foreach pin [$tied getITerms] {
     if {![string match TIE* [[[$pin getInst] getMaster] getName]]} return
@@ -71,6 +81,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
   }
-  chain_output scan_out\[$chain\] $net
+  chain_output scan_out\[$chain\] $net [lindex $ordered end 0]
   utl::info FLW 140 "scan chain $chain holds $count flops"
 }
