@@ -36,6 +36,7 @@ export TNS_END_PERCENT        = 100
 # hold by 9.8 ps.
 export ECO_SETUP_MARGIN       = 40
 export ECO_HOLD_MARGIN        = 5
+export ECO_OUTPUT_HOLD_MARGIN = 40
 
 # ROUTING
 # Global routing counts fewer tracks in the east spine and in the north band's first rows (see spine_capacity.tcl).
