@@ -25,23 +25,8 @@ proc output_net {inst} {
   return [$pin getNet]
 }
 
-# The RTL ties each scan output low. The port leaves its tie for a buffer beside the chain's last flop,
-# and ties that drive nothing else go. The buffer keeps the port's wire and its hold buffers off the flop's
-# functional net. Repair must keep it, or the port joins that net again.
-proc chain_output {name net flop} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)] [$flop getName]_scan_out]
-  $buffer setLocation {*}[$flop getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block [$flop getName]_scan_out]
-  [$buffer findITerm Y] connect $output
-  $buffer setDoNotTouch 1
-
-  set port [$block findBTerm $name]
-  set tied [$port getNet]
-  $port disconnect
-  $port connect $output
+# The RTL ties each scan output low, and ties that drive nothing else go.
+proc release_tie {tied} {
   if {$tied eq "NULL" || [llength [$tied getBTerms]]} return
   foreach pin [$tied getITerms] {
     if {![string match TIE* [[[$pin getInst] getMaster] getName]]} return
@@ -50,6 +35,32 @@ proc chain_output {name net flop} {
     odb::dbInst_destroy [$pin getInst]
   }
   odb::dbNet_destroy $tied
+}
+
+# The port leaves its tie for a buffer beside the chain's last flop, which keeps the port's wire and its hold
+# buffers off the flop's functional net. Repair must keep it, or the port joins that net again. The buffer's
+# output net takes the port's name, since sign-off's netlist reader rejects a port assigned from an escaped
+# name.
+proc chain_output {chain net flop} {
+  set block [ord::get_db_block]
+  set name scan_out\[$chain\]
+  set port [$block findBTerm $name]
+  set tied [$port getNet]
+  $port disconnect
+  release_tie $tied
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)] scan_out_buffer_$chain]
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [$block findNet $name]
+  if {$output ne "NULL"} {
+    utl::error FLW 142 "net $name stays on its tie cells"
+  }
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $output
+  $port connect $output
+  $buffer setDoNotTouch 1
 }
 
 proc chain_input {name} {
@@ -81,6 +92,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
   }
-  chain_output scan_out\[$chain\] $net [lindex $ordered end 0]
+  chain_output $chain $net [lindex $ordered end 0]
   utl::info FLW 140 "scan chain $chain holds $count flops"
 }
