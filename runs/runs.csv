@@ -51,3 +51,7 @@ s21_final_top_signoff,signoff,46.2,0.0,10.1,0,0,7083.4
 s22_metal1_top_signoff,signoff,17.8,0.0,10.1,0,0,7083.4
 f01_final_top_scan_output_margin,6_final,29.2,0.0,10.1,0,0,
 f02_final_scan_output_buffer,6_final,39.5,0.0,10.2,0,0,
+f06_base_partition_chain_buffer,6_final,52.4,0.0,6.3,0,0,
+f06_base_top_output_hold,6_final,40.8,0.0,10.0,0,0,
+f06_final_partition_chain_buffer,6_final,60.5,0.0,7.9,0,0,
+f06_final_top_output_hold,6_final,39.0,0.0,10.2,0,0,
