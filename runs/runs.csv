@@ -55,3 +55,8 @@ f06_base_partition_chain_buffer,6_final,52.4,0.0,6.3,0,0,
 f06_base_top_output_hold,6_final,40.8,0.0,10.0,0,0,
 f06_final_partition_chain_buffer,6_final,60.5,0.0,7.9,0,0,
 f06_final_top_output_hold,6_final,39.0,0.0,10.2,0,0,
+s24_base_partition_signoff,signoff,52.8,0.0,5.6,0,0,5351.0
+s25_base_top_signoff,signoff,41.3,0.0,10.0,0,0,7084.6
+s26_final_partition_signoff,signoff,60.5,0.0,7.8,0,0,5704.8
+s27_final_top_signoff,signoff,39.0,0.0,10.2,0,0,7009.8
+s28_metal1_top_signoff,signoff,38.6,0.0,10.2,0,0,7009.8
