@@ -35,40 +35,47 @@ register block's reset:
      - ``D & ~(top & ~reg_write & rst_n)``
 
 It takes 22 spare cells of the final's top: 10 NAND2, 5 NOR2, 2 OAI21, 1 AOI21 and 4 inverters.
+Each gate takes the free spare of its master nearest its anchor, the register that it feeds or the
+mean place of the registers that it reads.
 
 .. list-table::
    :header-rows: 1
 
    * - cluster
      - cells used
-     - stands
-   * - ``spare_19``
-     - 4 NAND2, 4 NOR2, 1 OAI21, 1 AOI21, 2 INVx2
-     - beside ``response_error``, in the register block's part of the spine
+     - gates
+     - distance from their anchors
    * - ``spare_21``
-     - 4 NAND2, 1 NOR2, 1 OAI21, 2 INVx2
-     - about 15 um north of ``response_data[0]``
+     - 4 NAND2, 1 NOR2, 1 OAI21, 1 AOI21, 2 INVx2
+     - next states of ``response_data[0]`` and ``response_data[1]``, part of the decode
+     - 2.5 to 17.6 um
+   * - ``spare_19``
+     - 4 NAND2, 3 NOR2
+     - address decode
+     - 2.9 to 17.1 um
    * - ``spare_20``
-     - 1 NAND2
-     - beside ``spare_19``
-   * - ``spare_72``
-     - 1 NAND2
-     - 37 um from the address registers it reads
+     - 2 NAND2, 1 NOR2, 1 INVx2
+     - ID decode, write qualifier, reset
+     - 18.8 to 21.3 um
+   * - ``spare_73``
+     - 1 OAI21, 1 INVx2
+     - next state of ``response_error``
+     - 29.5 and 2.5 um
 
-The top keeps 1,918 free spare cells in 97 clusters: clusters 19 and 21 are spent but for their
-ties, their AOI22, OAI22, AO22, XOR2, BUFx2 and flop, and every other cluster is whole.
+The top keeps 1,918 free spare cells in 97 clusters. Clusters 19, 20, 21 and 73 keep their ties and
+the cells not listed above, and every other cluster is whole.
 
 Nets routed again
 -----------------
 
-The stage took the wires off the 47 nets whose connections changed: 22 new nets, the 4 tie nets
-of the clusters used, the 3 old next-state nets and 18 nets of the registers' outputs and their
-buffer trees (``core_rst_top_n`` is read from two of its nets). The incremental global route and the detailed router routed them again with no violation,
-and moved the wires of 46 neighbouring nets as well. The metal-only check
-(``scripts/check_metal_only.py``, own check ``check-metal-only``) compares the final's routed DEF
-with metal1's: every one of the 247,768 components (run s22) has the same name, master, place, orientation
-and status, and the die, rows, tracks, pins, macros, special nets and via definitions are
-identical.
+The stage took the wires off the 46 nets whose connections changed: 22 new nets, the 4 tie nets
+of the clusters used, the 3 old next-state nets and 17 nets of the registers' outputs and their
+buffer trees, the core reset's among them. The incremental global route and the detailed router
+routed them again with no violation, and moved the wires of 30 neighbouring nets as well. The
+metal-only check (``scripts/check_metal_only.py``, own check ``check-metal-only``) compares the
+final's routed DEF with metal1's: every one of the 245,838 components (run s28) has the same name,
+master, place, orientation and status, and the die, rows, tracks, pins, macros, special nets and via
+definitions are identical.
 
 Timing before and after
 -----------------------
@@ -87,58 +94,59 @@ sign-off times them.
      - metal1
      - cause
    * - worst setup of the top
-     - +45.1 ps
-     - +17.9 ps (``u_pipe0/reg_addr[2]``)
-     - the patch's NAND2 loads the buffer tree of ``reg_addr[2]``, which also drives the register
-       bus to pipe 0 (46.3 ps before)
+     - +39.0 ps (``u_occupancy_hub.added[7]``)
+     - +39.0 ps, the same path and ``u_pipe0/reg_addr[9]``
+     - the patch's NAND2 gates load the buffer trees of the address registers, which also drive the
+       register bus to pipe 0 (+50.4 ps before on ``reg_addr[9]``)
    * - ``response_data[1]`` setup
-     - +137.2 ps
-     - +66.8 ps
-     - AOI21 and inverter after the old next state, about 19 um away
+     - +206.4 ps
+     - +142.3 ps
+     - AOI21 and inverter after the old next state
    * - ``response_data[0]`` setup
-     - +251.9 ps
-     - +190.2 ps
-     - OAI21 and inverter after the old next state, about 16 um away
+     - +295.0 ps
+     - +228.8 ps
+     - OAI21 and inverter after the old next state
    * - ``response_error`` setup
-     - +217.1 ps
-     - +180.8 ps
-     - OAI21 and inverter
+     - +285.7 ps
+     - +212.6 ps
+     - OAI21 and inverter, 29.5 um from the register's old next-state gate
    * - register bus to the partitions (``reg_addr``, 96 endpoints moved)
-     - +46.3 ps and more
-     - up to 38 ps less each, +17.9 ps and more
+     - +50.4 ps and more
+     - up to 30.6 ps less each, +39.0 ps and more
      - the address registers' trees carry the decode's inputs
    * - worst hold of the top
-     - +10.1 ps
-     - +10.1 ps
-     - unchanged; ``response_data[1]`` hold goes from +46.8 to +35.6 ps
+     - +10.2 ps
+     - +10.2 ps
+     - unchanged. ``response_data[1]`` hold goes from +41.0 to +61.3 ps, ``response_error`` from
+       +63.0 to +54.4 ps
 
-These are the flow's figures. Sign-off gives the same picture (runs s21 and s22):
+These are the flow's figures. Sign-off gives the same picture (runs s27 and s28):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - final (s21)
-     - metal1 (s22)
+     - final (s27)
+     - metal1 (s28)
    * - setup, SS, worst path
-     - +46.2 ps, ``reg_addr[2]`` to pipe 0
-     - +17.8 ps, the same path
+     - +39.0 ps, ``u_pipe0/occ_add[4]`` to ``u_occupancy_hub.added[7]``
+     - +38.6 ps, ``reg_addr[9]`` to pipe 0
    * - output setup, SS
-     - +99.1 ps, ``scan_out[0]``
-     - +99.4 ps, ``scan_out[0]``
+     - +157.5 ps, ``dep0_ready``
+     - +157.5 ps, ``dep0_ready``
    * - hold, FF
-     - +10.1 ps
-     - +10.1 ps
+     - +10.2 ps
+     - +10.2 ps
    * - static drop, VDD and VSS
      - 1.564% and 1.482%
      - 1.564% and 1.482%
    * - power on the workload
-     - 326.2 mW
-     - 326.2 mW
+     - 326.0 mW
+     - 326.0 mW
 
-The own flat timing check, which reads the partitions' routed netlists in place of their views, fails
-on metal1 by 15.1 ps at ``scan_out[0]`` (+1.2 ps on the final). The data path is the final's, and the
-port's budget moved with the register that the check takes as its clock reference (record s18 to s22).
+The own flat timing check, which reads the partitions' routed netlists in place of their views, gives
+metal1 +38.4 ps of setup at SS and +8.4 ps of hold at FF (+39.8 and +8.4 ps on the final, s27 and s28
+layouts).
 
 What was not checked
 --------------------
@@ -146,7 +154,6 @@ What was not checked
 - The fix was made with the cells of the clusters nearest the changed registers. It was not
   compared with another choice of clusters or routes.
 - A later metal fix of the same registers would start from a setup reserve that this change has
-  used: ``response_data[1]`` keeps 66.8 ps.
+  used: ``response_data[1]`` keeps 142.3 ps, and the register bus to pipe 0 is the top's worst path.
 - Only the functional mode's setup and hold were compared endpoint by endpoint. Sign-off times the
   shift mode as well.
-- The flat timing check of metal1 fails at ``scan_out[0]``, and stands in ``signoff/pending``.

@@ -730,16 +730,16 @@ blockages and the channels.
      - 0.10% of the core
 
 The final partition measured 51.5% utilization without spares (run s11). With them,
-the routed final partition measures 51.99% against the floorplan's 52%, which leaves
-0.66 um2: the 35.6 um2 of spares come with about 20 um2 more of repair and hold
-buffers around them. The spares' leakage in sign-off's power runs of the final is 0.25 uW
-a partition, against the partition's 0.82 mW, and 1.09 uW in the top, against the top's
-own 0.31 mW.
+the routed final partition measures 51.9% (51.90%) against the floorplan's 52% (run
+s26): the 35.6 um2 of spares come with repair and hold buffers around them. The
+spares' leakage in sign-off's power runs of the final is 0.25 uW a partition, against
+the partition's 0.82 mW, and 1.09 uW in the top, against the top's own 0.32 mW (runs
+s26 and s27).
 
 The spares enter at the floorplan and are not in the synthesized netlist. The final
-top's synthesized count still moved from 26,728 to 26,785 cells, because the top's
-synthesis reads the partition's placed timing views, which changed with the
-partition's layout. The floorplan checks of both levels hold the placed and routed
+top's synthesized count still moved from 26,728 (run s12) to 26,736 cells (run s27),
+because the top's synthesis reads the partition's placed timing views, which changed
+with the partition's layout. The floorplan checks of both levels hold the placed and routed
 layouts to this plan: the count of each master in every cluster, the reach in and
 out of the channels, the fixed status, every input on its cluster's tie and no
 output connected.
