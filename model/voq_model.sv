@@ -12,8 +12,8 @@ package voq_model_pkg;
     // CORE RESET PIPELINE
     bit        reset_sync1;
     bit        reset_sync2;
-    bit        top_reset_n;
-    bit        pipe_reset_n;
+    bit        top_reset_n;     // first register after the synchronizer
+    bit        pipe_reset_n;    // every core-domain block, partitions and top
 
     // CONFIGURATION
     bit [21:0] buf_size;
@@ -157,7 +157,7 @@ package voq_model_pkg;
         end
       end
 
-      if (!top_reset_n) begin
+      if (!pipe_reset_n) begin
         reset_top();
       end else begin
         // occupancy hub

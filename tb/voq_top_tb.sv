@@ -232,6 +232,7 @@ module voq_top_tb;
   int          ahb_accesses;
   bit          ahb_transfer_immediate;
   bit          ahb_next_immediate;       // next access drives its address phase at once
+  realtime     ahb_last_done;            // end of the last served access
 
   // FABRIC RESET WATCH
   bit          reset_watch;              // slave checked at every edge of a fabric reset
@@ -643,6 +644,7 @@ module voq_top_tb;
     end
     bus_idle();
     done = $realtime;
+    ahb_last_done = done;
     watch_active = 1'b0;
     if (result == RESULT_OKAY || result == RESULT_ERROR) @(posedge fabric_clk);
   endtask
@@ -1630,6 +1632,57 @@ module voq_top_tb;
                    32'h0020_0000);
       // Stop at a failure, because a slave left waiting stalls every later access until its timeout
       if (result != RESULT_OKAY) break;
+    end
+    wait_ready();
+
+    // A pulse that one core edge samples low, right after an admitted arrival. The arrival gets no decision,
+    // and its cells must not reach the occupancy counters.
+    phase = "one-edge core reset after an admitted arrival";
+    wait_quiet();
+    arrive(5, 9'h0A3, 200);
+    while (arr_queue[5].size() > 0 || arr_pending[5]) @(tick);
+    core_reset_pulse(1);
+    cycles(200);
+    reg_read(18'h00008, data, EXPECT_OKAY);
+    expect_value("SHARED_USED after a one-edge core reset", data, 0);
+    reg_read(18'h00034, data, EXPECT_OKAY);
+    expect_value("PIPE_USED[5] after a one-edge core reset", data, 0);
+    reg_read(18'h0000C, data, EXPECT_OKAY);
+    expect_value("SHARED_FREE after a one-edge core reset", data, 32'h0020_0000);
+    wait_ready();
+
+    // Core reset swept over a read of ID. The top's core logic is cleared at the fourth edge after the first
+    // that samples the reset low. A read may end with ERROR only if the slave saw the reset flag when it
+    // decided, which takes two fabric edges after that clear; else it completes OKAY with its data.
+    phase = "core reset between a read's acknowledge and its response";
+    begin
+      int okay_after_clear = 0;
+      for (int delay = 0; delay < 16; delay++) begin
+        for (int shift = 0; shift < 3; shift++) begin
+          realtime cleared;
+          realtime decided;
+          cycles(1 + shift);
+          fork
+            access(1'b0, 18'h00000, 32'd0, EXPECT_EITHER, result, data);
+            begin
+              wait (watch_active);
+              repeat (delay) @(negedge core_clk);
+              core_reset_pulse(1);
+            end
+          join
+          cleared = core_reset_fall[$] + 4.5 * core_period;
+          decided = ahb_last_done - 1.5 * fabric_period;
+          if (result == RESULT_ERROR && cleared >= decided - 2.0 * fabric_period)
+            mismatch($sformatf("ID read ended with ERROR decided at %0t, %0.3f ns after the core reset cleared the register block, before the slave could see the reset flag",
+                               decided, decided - cleared));
+          if (result == RESULT_OKAY && cleared < ahb_last_done - 0.5 * fabric_period) okay_after_clear++;
+          cycles(30);
+        end
+      end
+      $display("INFO core reset swept over a read of ID: %0d reads completed OKAY after the reset cleared the register block",
+               okay_after_clear);
+      if (okay_after_clear == 0)
+        mismatch("core reset sweep: no read completed after the reset reached the register block");
     end
     wait_ready();
     for (int k = 0; k < 8; k++) begin

@@ -76,7 +76,12 @@ module voq_ahb_slave (
   // TRANSFER
   // HREADYOUT is high through reset, as AHB-Lite requires. An address phase at
   // the first edge after reset is taken and waits in HOLD for the hold-off.
-  reg [2:0] state;
+  reg [2:0]  state;
+  reg        address_pipe;
+  reg [2:0]  address_index;
+  reg [11:0] address_word;
+  reg        address_write;
+  wire       raise = rst_n && (state == DATA || state == HOLD) && !core_reset_seen && may_request;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -85,11 +90,10 @@ module voq_ahb_slave (
       ahb_hresp <= 1'b0;
       ahb_hrdata <= 32'd0;
       request <= 1'b0;
-      request_pipe <= 1'b0;
-      request_index <= 3'd0;
-      request_address <= 12'd0;
-      request_write <= 1'b0;
-      request_wdata <= 32'd0;
+      address_pipe <= 1'b0;
+      address_index <= 3'd0;
+      address_word <= 12'd0;
+      address_write <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -98,10 +102,10 @@ module voq_ahb_slave (
           if (start && refused) begin
             state <= ERROR;
           end else if (start) begin
-            request_pipe <= ahb_haddr[17:14] != 4'd0;
-            request_index <= ahb_haddr[16:14] - 3'd1;
-            request_address <= ahb_haddr[13:2];
-            request_write <= ahb_hwrite;
+            address_pipe <= ahb_haddr[17:14] != 4'd0;
+            address_index <= ahb_haddr[16:14] - 3'd1;
+            address_word <= ahb_haddr[13:2];
+            address_write <= ahb_hwrite;
             state <= DATA;
           end
         end
@@ -123,9 +127,6 @@ module voq_ahb_slave (
         end
         // DATA and HOLD
         default: begin
-          if (state == DATA) begin
-            request_wdata <= ahb_hwdata;
-          end
           if (core_reset_seen) begin
             ahb_hresp <= 1'b1;
             state <= ERROR;
@@ -137,6 +138,21 @@ module voq_ahb_slave (
           end
         end
       endcase
+    end
+  end
+
+  // HELD REQUEST
+  // Loaded only at the edge that raises the request, and not reset, so that a
+  // fabric reset never changes them while the register block may still see the
+  // request high. The write data is taken from HWDATA, which the master holds
+  // through the wait states of the data phase.
+  always @(posedge clk) begin
+    if (raise) begin
+      request_pipe <= address_pipe;
+      request_index <= address_index;
+      request_address <= address_word;
+      request_write <= address_write;
+      request_wdata <= ahb_hwdata;
     end
   end
 

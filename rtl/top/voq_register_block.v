@@ -214,24 +214,20 @@ module voq_register_block (
   end
 
   // RESPONSE
-  // The error flag resets to 1, so that a response cleared by a core reset
-  // while the slave samples it can only read as an error.
+  // Written only in the states before the acknowledge rises, and not reset,
+  // so that a core reset never changes them while the slave may still see the
+  // acknowledge high.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (state == DECODE && access_pipe && !pipe_ready) begin
       response_error <= 1'b1;
-      response_data <= 32'd0;
-    end else begin
-      if (state == DECODE && access_pipe && !pipe_ready) begin
-        response_error <= 1'b1;
-      end
-      if (state == TOP) begin
-        response_error <= top_error;
-        response_data <= top_rdata;
-      end
-      if (state == PIPE) begin
-        response_error <= pipe_error;
-        response_data <= pipe_rdata;
-      end
+    end
+    if (state == TOP) begin
+      response_error <= top_error;
+      response_data <= top_rdata;
+    end
+    if (state == PIPE) begin
+      response_error <= pipe_error;
+      response_data <= pipe_rdata;
     end
   end
 
