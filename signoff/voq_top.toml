@@ -103,12 +103,12 @@ reason = "the four-phase handshake's request and acknowledge levels and the stre
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_address", "u_ahb_slave.request_pipe", "u_ahb_slave.request_index"]
-reason = "held by the AHB slave while its request is high; the register block takes them after the synchronized request"
+reason = "loaded by the AHB slave only at the edge that raises its request and never reset, so they hold from before the register block can see the request until it has seen the request fall, a fabric reset included; the register block takes them after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_block.response_error", "u_register_block.response_data"]
-reason = "held by the register block while its acknowledge is high; the slave takes them after the synchronized acknowledge"
+reason = "written by the register block only before it raises its acknowledge and never reset, so they hold until the slave has taken them, a core reset included; the slave takes them after the synchronized acknowledge"
 
 # Feed points of the IR-drop check: bumps on a 40 um pitch for each rail, the two rails alternating
 # along shared rows, each 16 um pad feeding the M9 straps of its rail that it covers. The sources

@@ -29,10 +29,9 @@ set patch {
   top_write    NAND2xp5  {A g:top_state  B q:u_register_block.reg_write}
   data0_n      OAI21xp5  {A1 g:address_low8 A2 g:id_top_hi B d:u_register_block.response_data[0]}
   data0        INVx2     {A g:data0_n}
-  reset_n      INVx2     {A q:core_rst_top_n}
-  data1_n      AOI21xp5  {A1 g:id_read A2 g:reset_n B d:u_register_block.response_data[1]}
+  data1_n      NOR2xp33  {A g:id_read B d:u_register_block.response_data[1]}
   data1        INVx2     {A g:data1_n}
-  error_n      OAI21xp5  {A1 g:top_write A2 q:core_rst_top_n B d:u_register_block.response_error}
+  error_n      NAND2xp5  {A g:top_write B d:u_register_block.response_error}
   error        INVx2     {A g:error_n}
 }
 set moves {

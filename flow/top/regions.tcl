@@ -107,18 +107,18 @@ for {set pipe 0} {$pipe < [dict size $partitions]} {incr pipe} {
 }
 
 define_region north_band [list [$core xMin] $strip_top [$core xMax] [$core yMax]] \
-  [list u_credit_tracker.* "pipe_rst_n?\\\[0?\\\]*"]
+  [list u_credit_tracker.* tracker_rst_n* "pipe_rst_n?\\\[0?\\\]*"]
 
 define_region south_band [list [$core xMin] [$core yMin] [$core xMax] [expr {[$south yMin] - $halo}]] \
   {u_ahb_slave.*} {ahb_*}
 
-# The hub and the register block share the spine from the middle of pipe 3 to the middle of pipe 4. Both
-# talk to every partition, and the register block's side towards the AHB-Lite slave is a clock crossing
-# with a bound of 1,000 ps, which the wire down to the south band fits.
+# The hub and the register block, with their reset register, share the spine from the middle of pipe 3 to
+# the middle of pipe 4. Both talk to every partition, and the register block's side towards the AHB-Lite
+# slave is a clock crossing with a bound of 1,000 ps, which the wire down to the south band fits.
 set upper [[dict get $partitions 3] getBBox]
 set lower [[dict get $partitions 4] getBBox]
 define_region middle [list [expr {[$north xMax] + $halo}] [expr {([$lower yMin] + [$lower yMax]) / 2}] [$core xMax] \
-  [expr {([$upper yMin] + [$upper yMax]) / 2}]] {u_occupancy_hub.* u_register_block.*}
+  [expr {([$upper yMin] + [$upper yMax]) / 2}]] {u_occupancy_hub.* u_register_block.* hub_rst_n*}
 
 # Each reset register takes 15 um on either side of the partition's west edge, in the channel above it.
 # Pipe 0's stands in the north band.
