@@ -47,12 +47,16 @@ Clocks and resets
 - ``core_clk`` (1.111 ns) enters the east edge between pipes 3 and 4, where the
   trunk runs north and south in the spine. ``fabric_clk`` (2.0 ns) enters the south
   edge. The two are asynchronous, and the block contains every crossing between
-  them.
+  them. The crossings are sized for these periods: the ``fabric_clk`` period may be
+  at most twice the ``core_clk`` period, so that the reset flag of the shortest
+  core reset spans three fabric cycles and a top-register write that a fabric reset
+  cuts off is cancelled before the register block performs it.
 - ``core_rst_n`` is asynchronous, active low, and synchronized inside the block. A
   core reset takes effect at the partitions four core cycles after the pin is
   sampled low, and the ready outputs fall in that cycle. The readies rise 134 core
   cycles after the reset is released (135 for ``depK_ready``), once the
-  initialisation walk has cleared the counters.
+  initialisation walk has cleared the counters. A pulse that one ``core_clk`` edge
+  samples low is a whole core reset; a shorter pulse may be missed.
 - ``fabric_rst_n`` is the AHB-Lite HRESETn: asserted at any time and released
   synchronously to ``fabric_clk``, within the 1.0 ns input budget, with
   ``fabric_clk`` running. ``ahb_hreadyout`` is high from the first edge that

@@ -348,8 +348,11 @@ partition's word address is ``ahb_haddr[13:2]``. Only 32-bit accesses
 is not used (NONSEQ and SEQ are served alike).
 
 The slave refuses at once, with ERROR, a wrong size, a misaligned address, windows 9
-to 15, and any access while it sees the core reset flag. An unmapped offset in the
-top window and a write to a read-only register end with ERROR after the handshake.
+to 15, and any access while it sees the core reset flag. For two fabric cycles
+after a fabric reset the slave does not yet see the flag, and an access then,
+while the core domain is in reset, ends with ERROR after wait states. An unmapped
+offset in the top window and a write to a read-only register end with ERROR after
+the handshake.
 In the metal1 revision a read of an unmapped offset in the top window completes with
 OKAY and reads as zero, and a write there still ends with ERROR.
 
@@ -516,7 +519,8 @@ The counter word of a VOQ holds the cell depth in bits 18:0, the packet count in
 
 ``COUNTER_HI`` returns the upper half of the word that the last ``COUNTER_LO`` read
 of that pipe latched, whichever VOQ it names. Software reads the low word first,
-so the two halves always come from one snapshot.
+so the two halves always come from one snapshot. A ``COUNTER_LO`` read that ends
+with ERROR leaves the latch as it was, and a core reset clears it to zero.
 
 Register bus between the top and a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,8 +559,8 @@ Outcomes where requests meet
      - the read returns the word after every operation that entered the scheduling stage before it; it issues only when its bank is idle and no pending entry uses that bank
    * - one VOQ that takes an arrival every cycle
      - its bank is released to departures, drains and counter reads
-   * - four or more VOQs of one bank taking arrivals in rotation, every cycle
-     - that bank is never free: departures to it wait, ``dep_ready`` falls once the buffer is full, and a counter read of that bank ends with ERROR after 256 cycles
+   * - arrivals to one bank in every cycle, in rotation over two or more of its VOQs
+     - arrivals to one bank in every cycle hold it in each cycle whose next arrival has another VOQ, so a rotation over two or more VOQs of one bank holds it in every cycle: departures to it wait, ``dep_ready`` falls once the buffer is full, and a counter read of that bank ends with ERROR after 256 cycles
    * - configuration write during traffic
      - a partition register (``ALPHA``, and in the final revision ``ECN_MIN``, ``ECN_MAX``, ``ECN_SLOPE``) applies to arrivals accepted at the partition at edge r or later, where edge r samples its ``reg_valid``; ``CONG_THRESH`` reaches the credit tracker's copy one cycle after the register block performs it and moves the levels one cycle later; seen from the AHB pins, edge r is not fixed, because the access crosses clock domains
    * - counter word going below zero
@@ -586,10 +590,13 @@ fabric reset clears only the AHB slave and its half of the handshake, and admiss
 goes on.
 
 Let edge 0 be the first ``core_clk`` edge that samples the top's ``core_rst_n``
-high after a reset. The partitions sample their reset input high from edge 4,
+high after a reset. The partitions and the top's core logic (credit tracker,
+occupancy hub and register block) sample their reset inputs high from edge 4,
 ``init_done`` and ``arrK_ready`` rise after edge 134, and the first arrival can be
-accepted at edge 135. ``depK_ready`` rises one edge later, after edge 135. When ``core_rst_n`` is sampled low at edge 0, the partitions'
-reset inputs are low after edge 3, every ready is low from then on, and no transfer
-is accepted from edge 4. The partitions are cleared at edge 4, so arrivals
-accepted at edges -1 to 3 get no decision, and those accepted at edge -2 or earlier
-get theirs.
+accepted at edge 135. ``depK_ready`` rises one edge later, after edge 135. When
+``core_rst_n`` is sampled low at edge 0, those reset inputs are low after edge 3,
+every ready is low from then on, and no transfer is accepted from edge 4. The
+partitions and the top's core logic are cleared together at edge 4, so arrivals
+accepted at edges -1 to 3 get no decision and leave no cells in ``SHARED_USED`` or
+``PIPE_USED``, and those accepted at edge -2 or earlier get theirs. A pulse that
+one ``core_clk`` edge samples low is a whole core reset.

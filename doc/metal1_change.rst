@@ -19,8 +19,7 @@ The change
 ----------
 
 The patch changes the next state of three registers. With ``D`` the old next state, ``id`` the
-address compare ``reg_addr == 0``, ``top`` the access sequence's ``TOP`` state and ``rst_n`` the
-register block's reset:
+address compare ``reg_addr == 0`` and ``top`` the access sequence's ``TOP`` state:
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +29,12 @@ register block's reset:
    * - ``response_data[0]``
      - ``D & ~(id & top)``
    * - ``response_data[1]``
-     - ``D | (id & top & rst_n)``
+     - ``D | (id & top)``
    * - ``response_error``
-     - ``D & ~(top & ~reg_write & rst_n)``
+     - ``D & ~(top & ~reg_write)``
 
-It takes 22 spare cells of the final's top: 10 NAND2, 5 NOR2, 2 OAI21, 1 AOI21 and 4 inverters.
+The response registers have no reset, so no term of the patch reads one. It takes 21 spare cells
+of the final's top: 11 NAND2, 6 NOR2, 1 OAI21 and 3 inverters.
 Each gate takes the free spare of its master nearest its anchor, the register that it feeds or the
 mean place of the registers that it reads.
 

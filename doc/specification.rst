@@ -158,7 +158,8 @@ In P1 each lane is given its bank as follows.
    an update to its VOQ entered P1 in one of the three previous cycles (so the word
    comes by forwarding and no read is needed), and the arrival now in P0 has the
    same VOQ (so that younger arrival will write the row, and this one's write can
-   be left out). A released arrival neither reads nor writes.
+   be left out). A released arrival neither reads nor writes its counter bank; its
+   age writes go ahead.
 2. The departure in P1 is merged into the arrival when both have the same VOQ.
    Otherwise it takes lane D when its bank is not held by lane A. Otherwise it goes
    to the coalescing buffer.
@@ -176,9 +177,9 @@ A lane that holds its bank and whose VOQ has an update in flight skips the read
 row in P4.
 
 One VOQ that takes an arrival every cycle therefore leaves its bank free for
-departures, drains and counter reads. Arrivals that rotate over four or more
-distinct VOQs of one bank, every cycle, still hold that bank. Departures to it
-then wait in the coalescing buffer, ``dep_ready`` falls once the buffer is full,
+departures, drains and counter reads. Arrivals to one bank in every cycle hold it
+in each cycle whose next arrival has another VOQ, so a rotation over two or more
+VOQs of one bank holds it in every cycle. Departures to it then wait in the coalescing buffer, ``dep_ready`` falls once the buffer is full,
 and a counter read of that bank ends with ERROR after 256 cycles.
 
 Coalescing buffer
@@ -384,7 +385,14 @@ access to the core-domain register block over a four-phase request and acknowled
 handshake, with a two-flop synchronizer on each of the two levels. The slave holds
 address, write flag and write data stable while its request is high, and the
 register block holds read data and the error flag stable while its acknowledge is
-high. Both are qualified by the synchronized level. The register block holds
+high. Both are qualified by the synchronized level. The slave loads its fields only
+at the edge that raises the request, from the address phase that it registered and
+from HWDATA, which the master holds through the wait states, and the register block
+writes its response only in the states before it raises the acknowledge. Neither is
+reset, so a reset of one side never changes data that the other side may still
+sample. A write that a fabric reset cuts off is therefore performed as written or
+not at all, and a read whose acknowledge reached the slave before a core reset
+completes with its own data. The register block holds
 ``BUF_SIZE`` and ``CONG_THRESH``, reads the status of the occupancy hub and credit
 tracker, and drives the register bus to the partitions, where ``ALPHA`` and
 ``STATUS`` live beside their users. ``INIT_STATUS`` and the ``init_done`` check of
@@ -397,8 +405,8 @@ An access runs as follows.
 1. The slave takes the address phase, checks the size and alignment, and answers at
    once with ERROR when they are wrong, when the address is unmapped, or while the
    core domain is in reset.
-2. Otherwise it holds ``ahb_hreadyout`` low, takes the write data in the first
-   data-phase cycle, and raises its request.
+2. Otherwise it holds ``ahb_hreadyout`` low and raises its request, taking the
+   write data at that edge.
 3. The register block sees the request, performs the access, and raises its
    acknowledge with the read data and the error flag. A pipe access whose
    ``init_done`` is low ends with the error flag at once.
@@ -409,11 +417,20 @@ An access runs as follows.
 Resets
 ~~~~~~
 
-The core reset is synchronized at the top, registered once for the top's core logic,
-and once more for each partition and its skid buffer. The top's core logic therefore
-samples its reset high from edge 3, one edge before the partitions. Every functional flop has a
-synchronous reset, because the ASAP7 scan flops have no asynchronous one. The reset
-synchronizers are not scanned, and in test mode they pass the pin straight through.
+The core reset is synchronized at the top and registered once, and that register
+drives a second one beside each partition, each skid buffer, the credit tracker in
+the north band and the hub and register block at mid-height. Every core-domain block,
+partitions and top alike, therefore samples its reset high from edge 4 and is
+cleared at the same edges. The occupancy hub sums what the partitions report, so a
+hub that left reset one edge before them would add the report of an arrival that the
+reset killed, and no departure would ever remove those cells. A pulse that one
+``core_clk`` edge samples low is a whole reset, since every stage of the pipeline
+holds it for a cycle.
+
+Every functional flop has a synchronous reset, because the ASAP7 scan flops have no
+asynchronous one, except the fields that the handshake holds across the clock
+crossing (below). The reset synchronizers are not scanned, and in test mode they pass
+the pin straight through.
 
 The fabric reset is released synchronously to ``fabric_clk`` by its source, as
 AHB-Lite requires of HRESETn, so it needs no synchronizer and is timed as an input
@@ -770,14 +787,14 @@ state:
    * - ``response_data[0]``
      - ``D & ~(id & top)``
    * - ``response_data[1]``
-     - ``D | (id & top & rst_n)``
+     - ``D | (id & top)``
    * - ``response_error``
-     - ``D & ~(top & ~reg_write & rst_n)``
+     - ``D & ~(top & ~reg_write)``
 
-Here ``id`` is ``reg_addr == 0`` (a 12-input AND of the address registers' ``q``),
-``top`` is the ``TOP`` state of the access sequence (``state == 2``) and ``rst_n`` is
-the register block's synchronous reset. The patch takes 22 cells: 10 NAND2, 5 NOR2,
-2 OAI21, 1 AOI21 and 4 inverters. It is a scripted stage on the final's routed
+Here ``id`` is ``reg_addr == 0`` (a 12-input AND of the address registers' ``q``)
+and ``top`` is the ``TOP`` state of the access sequence (``state == 2``). The
+response registers have no reset, so the patch needs no reset term. It takes 21
+cells: 11 NAND2, 6 NOR2, 1 OAI21 and 3 inverters. It is a scripted stage on the final's routed
 database. The stage finds the registers by their RTL names. The gates on the way to a
 D pin choose first, each the free spare of its master nearest the register that it
 feeds, with the inverter after such a gate beside it, because the old next state
@@ -787,13 +804,6 @@ of its buffer tree nearest that spare. The stage moves the spares' input pins fr
 the three D pins to the new outputs, routes the changed nets again, and stops when
 setup or hold is negative afterwards. No instance is added, removed, moved or
 resized, and fill and taps stay.
-
-A register reset is held for one cycle at least, and the old next state of every
-changed register is its reset value while ``rst_n`` is low. The patch keeps that
-value: ``response_data[0]`` can only fall from ``D``, which is 0 in reset, and
-``response_data[1]`` and ``response_error`` keep their reset values through the
-``rst_n`` terms. ``response_data[1]`` reads the reset rather than the old next state of
-bit 0, which would also be 0 in reset but arrives late.
 
 Top power grid
 ~~~~~~~~~~~~~~
