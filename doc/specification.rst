@@ -418,8 +418,8 @@ Resets
 ~~~~~~
 
 The core reset is synchronized at the top and registered once, and that register
-drives a second one beside each partition, each skid buffer, the credit tracker in
-the north band and the hub and register block at mid-height. Every core-domain block,
+drives a second one beside each partition and each skid buffer, and one at
+mid-height for the credit tracker, the hub and the register block. Every core-domain block,
 partitions and top alike, therefore samples its reset high from edge 4 and is
 cleared at the same edges. The occupancy hub sums what the partitions report, so a
 hub that left reset one edge before them would add the report of an arrival that the

@@ -107,7 +107,7 @@ for {set pipe 0} {$pipe < [dict size $partitions]} {incr pipe} {
 }
 
 define_region north_band [list [$core xMin] $strip_top [$core xMax] [$core yMax]] \
-  [list u_credit_tracker.* tracker_rst_n* "pipe_rst_n?\\\[0?\\\]*"]
+  [list u_credit_tracker.* "pipe_rst_n?\\\[0?\\\]*"]
 
 define_region south_band [list [$core xMin] [$core yMin] [$core xMax] [expr {[$south yMin] - $halo}]] \
   {u_ahb_slave.*} {ahb_*}
@@ -118,7 +118,7 @@ define_region south_band [list [$core xMin] [$core yMin] [$core xMax] [expr {[$s
 set upper [[dict get $partitions 3] getBBox]
 set lower [[dict get $partitions 4] getBBox]
 define_region middle [list [expr {[$north xMax] + $halo}] [expr {([$lower yMin] + [$lower yMax]) / 2}] [$core xMax] \
-  [expr {([$upper yMin] + [$upper yMax]) / 2}]] {u_occupancy_hub.* u_register_block.* hub_rst_n*}
+  [expr {([$upper yMin] + [$upper yMax]) / 2}]] {u_occupancy_hub.* u_register_block.* block_rst_n*}
 
 # Each reset register takes 15 um on either side of the partition's west edge, in the channel above it.
 # Pipe 0's stands in the north band.

@@ -91,18 +91,17 @@ module voq_top (
 
   // RESETS
   // The synchronized core reset is registered once, and then once more beside
-  // each partition, beside each skid buffer, in the north band for the credit
-  // tracker and at mid-height for the hub and the register block. So all core
-  // logic, the partitions' and the top's, is in reset at the same edges, and
-  // nothing that the partitions report before a reset is summed after it.
+  // each partition, beside each skid buffer, and at mid-height for the credit
+  // tracker, the hub and the register block. So all core logic, the
+  // partitions' and the top's, is in reset at the same edges, and nothing that
+  // the partitions report before a reset is summed after it.
   // The fabric reset has no synchronizer because its AHB-Lite source releases
   // it synchronously to fabric_clk.
   wire       core_rst_sync_n;
   reg        core_rst_top_n;
   reg  [7:0] pipe_rst_n;
   reg  [7:0] skid_rst_n;
-  reg        tracker_rst_n;
-  reg        hub_rst_n;
+  reg        block_rst_n;
 
   voq_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -115,8 +114,7 @@ module voq_top (
     core_rst_top_n <= core_rst_sync_n;
     pipe_rst_n <= {8{core_rst_top_n}};
     skid_rst_n <= {8{core_rst_top_n}};
-    tracker_rst_n <= core_rst_top_n;
-    hub_rst_n <= core_rst_top_n;
+    block_rst_n <= core_rst_top_n;
   end
 
   // PIPE BUSES
@@ -181,7 +179,7 @@ module voq_top (
 
   voq_credit_tracker u_credit_tracker (
     .clk          (core_clk),
-    .rst_n        (tracker_rst_n),
+    .rst_n        (block_rst_n),
     .crd_valid    (crd_valid),
     .crd_dest     (crd_dest),
     .crd_count    (crd_count),
@@ -200,7 +198,7 @@ module voq_top (
 
   voq_occupancy_hub u_occupancy_hub (
     .clk         (core_clk),
-    .rst_n       (hub_rst_n),
+    .rst_n       (block_rst_n),
     .occ_add     (occ_add),
     .occ_sub     (occ_sub),
     .buf_size    (buf_size),
@@ -248,7 +246,7 @@ module voq_top (
 
   voq_register_block u_register_block (
     .clk             (core_clk),
-    .rst_n           (hub_rst_n),
+    .rst_n           (block_rst_n),
     .request         (request),
     .request_pipe    (request_pipe),
     .request_index   (request_index),
