@@ -45,37 +45,36 @@ mean place of the registers that it reads.
      - cells used
      - gates
      - distance from their anchors
-   * - ``spare_21``
-     - 4 NAND2, 1 NOR2, 1 OAI21, 1 AOI21, 2 INVx2
-     - next states of ``response_data[0]`` and ``response_data[1]``, part of the decode
-     - 2.5 to 17.6 um
    * - ``spare_19``
-     - 4 NAND2, 3 NOR2
-     - address decode
-     - 2.9 to 17.1 um
+     - 4 NAND2, 4 NOR2, 1 OAI21, 2 INVx2
+     - next states of ``response_data[0]`` and ``response_data[1]``, address and ID decode
+     - 1.6 to 16.7 um
+   * - ``spare_21``
+     - 4 NAND2, 2 NOR2, 1 INVx2
+     - next state of ``response_error``, state and write decode
+     - 1.1 to 19.0 um
    * - ``spare_20``
-     - 2 NAND2, 1 NOR2, 1 INVx2
-     - ID decode, write qualifier, reset
-     - 18.8 to 21.3 um
-   * - ``spare_73``
-     - 1 OAI21, 1 INVx2
-     - next state of ``response_error``
-     - 29.5 and 2.5 um
+     - 2 NAND2
+     - ID decode
+     - 20.8 and 25.1 um
+   * - ``spare_72``
+     - 1 NAND2
+     - address decode
+     - 33.7 um
 
-The top keeps 1,918 free spare cells in 97 clusters. Clusters 19, 20, 21 and 73 keep their ties and
+The top keeps 1,822 free spare cells (run s33 layout). Clusters 19, 20, 21 and 72 keep their ties and
 the cells not listed above, and every other cluster is whole.
 
 Nets routed again
 -----------------
 
-The stage took the wires off the 46 nets whose connections changed: 22 new nets, the 4 tie nets
-of the clusters used, the 3 old next-state nets and 17 nets of the registers' outputs and their
-buffer trees, the core reset's among them. The incremental global route and the detailed router
-routed them again with no violation, and moved the wires of 30 neighbouring nets as well. The
-metal-only check (``scripts/check_metal_only.py``, own check ``check-metal-only``) compares the
-final's routed DEF with metal1's: every one of the 245,838 components (run s28) has the same name,
-master, place, orientation and status, and the die, rows, tracks, pins, macros, special nets and via
-definitions are identical.
+The stage took the wires off the 44 nets whose connections changed: 21 new nets, the tie nets of the
+clusters used, the 3 old next-state nets and the nets of the registers' outputs and their buffer
+trees. The incremental global route and the detailed router routed them again with no violation, and
+moved the wires of 9 neighbouring nets as well. The metal-only check (``scripts/check_metal_only.py``,
+own check ``check-metal-only``) compares the final's routed DEF with metal1's: every one of the
+247,166 components (run s33) has the same name, master, place, orientation and status, and the die,
+rows, tracks, pins, macros, special nets and via definitions are identical.
 
 Timing before and after
 -----------------------
@@ -94,59 +93,49 @@ sign-off times them.
      - metal1
      - cause
    * - worst setup of the top
-     - +39.0 ps (``u_occupancy_hub.added[7]``)
-     - +39.0 ps, the same path and ``u_pipe0/reg_addr[9]``
-     - the patch's NAND2 gates load the buffer trees of the address registers, which also drive the
-       register bus to pipe 0 (+50.4 ps before on ``reg_addr[9]``)
+     - +38.8 ps
+     - +38.8 ps
+     - unchanged
    * - ``response_data[1]`` setup
-     - +206.4 ps
-     - +142.3 ps
-     - AOI21 and inverter after the old next state
+     - +194.3 ps
+     - +131.9 ps
+     - NOR2 and inverter after the old next state
    * - ``response_data[0]`` setup
-     - +295.0 ps
-     - +228.8 ps
+     - +193.8 ps
+     - +138.4 ps
      - OAI21 and inverter after the old next state
    * - ``response_error`` setup
-     - +285.7 ps
-     - +212.6 ps
-     - OAI21 and inverter, 29.5 um from the register's old next-state gate
-   * - register bus to the partitions (``reg_addr``, 96 endpoints moved)
-     - +50.4 ps and more
-     - up to 30.6 ps less each, +39.0 ps and more
+     - +216.7 ps
+     - +177.1 ps
+     - NAND2 and inverter after the old next state
+   * - register bus to the partitions (``reg_addr``)
+     - +207.8 ps and more after the change
+     - up to 44.0 ps less each
      - the address registers' trees carry the decode's inputs
-   * - worst hold of the top
-     - +10.2 ps
-     - +10.2 ps
-     - unchanged. ``response_data[1]`` hold goes from +41.0 to +61.3 ps, ``response_error`` from
-       +63.0 to +54.4 ps
 
-These are the flow's figures. Sign-off gives the same picture (runs s27 and s28):
+These are the flow's figures (s33 build). Sign-off gives the same picture (runs s32 and s33):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - final (s27)
-     - metal1 (s28)
+     - final (s32)
+     - metal1 (s33)
    * - setup, SS, worst path
-     - +39.0 ps, ``u_pipe0/occ_add[4]`` to ``u_occupancy_hub.added[7]``
-     - +38.6 ps, ``reg_addr[9]`` to pipe 0
-   * - output setup, SS
-     - +157.5 ps, ``dep0_ready``
-     - +157.5 ps, ``dep0_ready``
+     - +39.6 ps
+     - +39.6 ps
    * - hold, FF
      - +10.2 ps
      - +10.2 ps
-   * - static drop, VDD and VSS
-     - 1.564% and 1.482%
-     - 1.564% and 1.482%
+   * - static drop
+     - 1.56%
+     - 1.56%
    * - power on the workload
-     - 326.0 mW
-     - 326.0 mW
+     - 325.7 mW
+     - 325.7 mW
 
 The own flat timing check, which reads the partitions' routed netlists in place of their views, gives
-metal1 +38.4 ps of setup at SS and +8.4 ps of hold at FF (+39.8 and +8.4 ps on the final, s27 and s28
-layouts).
+metal1 +39.6 ps of setup at SS and +8.4 ps of hold at FF, as on the final (s32 and s33 layouts).
 
 What was not checked
 --------------------
@@ -154,6 +143,6 @@ What was not checked
 - The fix was made with the cells of the clusters nearest the changed registers. It was not
   compared with another choice of clusters or routes.
 - A later metal fix of the same registers would start from a setup reserve that this change has
-  used: ``response_data[1]`` keeps 142.3 ps, and the register bus to pipe 0 is the top's worst path.
+  used: ``response_data[1]`` keeps 131.9 ps.
 - Only the functional mode's setup and hold were compared endpoint by endpoint. Sign-off times the
   shift mode as well.

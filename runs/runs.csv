@@ -60,3 +60,10 @@ s25_base_top_signoff,signoff,41.3,0.0,10.0,0,0,7084.6
 s26_final_partition_signoff,signoff,60.5,0.0,7.8,0,0,5704.8
 s27_final_top_signoff,signoff,39.0,0.0,10.2,0,0,7009.8
 s28_metal1_top_signoff,signoff,38.6,0.0,10.2,0,0,7009.8
+t13_final_top_reset_repair,6_final,44.5,0.0,9.5,0,0,
+t13_metal1_top_reset_repair,6_final,44.4,0.0,9.5,0,0,
+s29_base_partition_signoff,signoff,52.8,0.0,5.6,0,0,5351.0
+s30_base_top_signoff,signoff,41.8,0.0,9.9,0,0,7039.1
+s31_final_partition_signoff,signoff,60.5,0.0,7.8,0,0,5704.8
+s32_final_top_signoff,signoff,39.6,0.0,10.2,0,0,6969.5
+s33_metal1_top_signoff,signoff,39.6,0.0,10.2,0,0,6969.5
