@@ -48,9 +48,16 @@ Clocks and resets
   trunk runs north and south in the spine. ``fabric_clk`` (2.0 ns) enters the south
   edge. The two are asynchronous, and the block contains every crossing between
   them. The crossings are sized for these periods: the ``fabric_clk`` period may be
-  at most twice the ``core_clk`` period, so that the reset flag of the shortest
-  core reset spans three fabric cycles and a top-register write that a fabric reset
-  cuts off is cancelled before the register block performs it.
+  at most twice the ``core_clk`` period, and four ``fabric_clk`` periods must exceed
+  one ``core_clk`` period plus the 1.0 ns bound on the crossings (a ``fabric_clk``
+  period above 0.528 ns at the rated ``core_clk``). The upper bound is needed so
+  that the reset flag of the shortest core reset spans three fabric cycles and a
+  top-register write that a fabric reset cuts off is cancelled before the register
+  block performs it. The lower bound is needed so that the four-cycle low of the
+  request after a fabric reset spans a ``core_clk`` edge at the register block,
+  even when its fall arrives 1.0 ns late and its next rise at once. Below it the
+  handshake's recovery from a fabric reset, and the rule that the slave's held
+  request fields rest on, are no longer certain.
 - ``core_rst_n`` is asynchronous, active low, and synchronized inside the block. A
   core reset takes effect at the partitions four core cycles after the pin is
   sampled low, and the ready outputs fall in that cycle. The readies rise 134 core

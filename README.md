@@ -19,21 +19,16 @@ drawn by `make final-images-routed`.
 
 ## Status
 
-**Current design** is commit `aae93e8`, release 1.2 with three reset repairs in the top (record r03): a
-core reset clears the credit tracker, the occupancy hub and the register block at the same edge as the
-partitions, so a one-edge reset no longer leaves a killed arrival's cells in `SHARED_USED`; the AHB
-slave's held request fields change only at the edge that raises the request, and the register block's
-response only before it raises the acknowledge, and neither is reset. One `make signoff` on a clean
-clone of `aae93e8`, with an empty build folder and an empty HOME, built both levels of the base and the
-final and the metal revision's top from the RTL to GDS in 123 minutes, and gave SIGNOFF PASS for the base
-partition (s29), the base top (s30), the final partition (s31), the final top (s32) and the metal
-revision's top (s33). Every own check of the three revisions passed, the DEF comparison and the
-metal-only check included, the lock check passed in each run, and the run ended with exit 0 (record s29
-to s33). The commits after `aae93e8` change only records and documents. Figures name the run that made
-them; `runs/` holds a record of each, `runs/signoff.csv` the figures that s29 to s33 recorded, and
-`runs/signoff_release_1_2.csv`, `runs/signoff_release_1_2_s18_s22.csv`,
-`runs/signoff_release_1_1.csv` and `runs/signoff_release_1_0.csv` those of the earlier runs. Release
-1.2 itself is commit `a7ff64e` (runs s24 to s28).
+**Current design** is commit `aae93e8`. One `make signoff` on a clean clone of it, with an empty build
+folder and an empty HOME, built both levels of the base and the final and the metal revision's top from
+the RTL to GDS in 123 minutes, and gave SIGNOFF PASS for the base partition (s29), the base top (s30),
+the final partition (s31), the final top (s32) and the metal revision's top (s33). Every own check of
+the three revisions passed, the DEF comparison and the metal-only check included, the lock check passed
+in each run, and the run ended with exit 0 (record s29 to s33). The commits after `aae93e8` change only
+records and documents. Figures name the run that made them; `runs/` holds a record of each,
+`runs/signoff.csv` the figures that s29 to s33 recorded, and `runs/signoff_release_1_2.csv`,
+`runs/signoff_release_1_2_s18_s22.csv`, `runs/signoff_release_1_1.csv` and
+`runs/signoff_release_1_0.csv` those of the earlier runs.
 
 - **Both revisions and the metal revision's top are signed off** (s29 to s33), and nothing stands in
   `signoff/pending`. CI (`.ci/run`, 27 steps) passed on a clean clone of `aae93e8` with an empty HOME
@@ -42,12 +37,12 @@ them; `runs/` holds a record of each, `runs/signoff.csv` the figures that s29 to
   model (sign-off's `lock` check passes). The testbench, the top's model and the final revision's bench
   patch carry the reset repairs' tests. The metal revision's RTL, model and bench changes are a patch of
   their own in `eco/metal1`.
-- **Reset repairs.** `+test=core_reset` has two new phases that fail on release 1.2's RTL (23
-  mismatches) and pass now: a one-edge core reset right after an admitted arrival, then `SHARED_USED`,
-  `PIPE_USED[5]` and `SHARED_FREE` read 0, 0 and 0x200000; and a core reset swept over reads of `ID`,
-  where a read may end with ERROR only if the slave could see the reset flag. The repair of the held
-  request fields under a fabric reset needs wire delays to show, so it rests on its structure and the
-  crossing reason in the top's sign-off configurations.
+- **Resets.** A core reset clears every core-domain block of the top (credit tracker, occupancy hub,
+  register block) at the same edge as the partitions. `+test=core_reset` checks that a one-edge core
+  reset right after an admitted arrival leaves `SHARED_USED`, `PIPE_USED[5]` and `SHARED_FREE` at 0, 0
+  and 0x200000, and that a core reset swept over reads of `ID` ends a read with ERROR only where the
+  slave could see the reset flag. The AHB slave's held request fields change only at the edge that
+  raises the request, and the register block's response only before it raises the acknowledge.
 - **Metal revision.** `metal1` reads 0x564F5102 from `ID`, and completes a read of an unmapped offset of
   the top window with OKAY and zero. A scripted stage on the final's routed top rewires 21 spares and
   routes the 44 changed nets again (`doc/metal1_change.rst`). The metal-only check finds every one of
@@ -96,8 +91,9 @@ Still open or not checked:
   `u_schedule.take_p2`, and the AHB slave's load enable with `state == DATA` held at 1, which reloads
   the held request fields from unchanged registers while the request is low and would show only with
   wire delays; the tops catch 28 of 30 (s30, s32, s33).
-- The held request fields' repair (a fabric reset while the register block may still capture them) is
-  not shown by any simulation, since the bench runs without wire delays.
+- The held request fields' rule (a fabric reset while the register block may still capture them) is
+  not exercised by any simulation, since the bench runs without wire delays. It rests on the slave's
+  structure and the crossing reason in the top's sign-off configurations.
 
 ## Targets and measured results
 
