@@ -47,17 +47,21 @@ Clocks and resets
 - ``core_clk`` (1.111 ns) enters the east edge between pipes 3 and 4, where the
   trunk runs north and south in the spine. ``fabric_clk`` (2.0 ns) enters the south
   edge. The two are asynchronous, and the block contains every crossing between
-  them. The crossings are sized for these periods: the ``fabric_clk`` period may be
-  at most twice the ``core_clk`` period, and four ``fabric_clk`` periods must exceed
-  one ``core_clk`` period plus the 1.0 ns bound on the crossings (a ``fabric_clk``
-  period above 0.528 ns at the rated ``core_clk``). The upper bound is needed so
-  that the reset flag of the shortest core reset spans three fabric cycles and a
-  top-register write that a fabric reset cuts off is cancelled before the register
-  block performs it. The lower bound is needed so that the four-cycle low of the
-  request after a fabric reset spans a ``core_clk`` edge at the register block,
-  even when its fall arrives 1.0 ns late and its next rise at once. Below it the
-  handshake's recovery from a fabric reset, and the rule that the slave's held
-  request fields rest on, are no longer certain.
+  them. The crossings are sized for these periods. The ``fabric_clk`` period may be
+  at most twice the ``core_clk`` period, and three ``fabric_clk`` periods must
+  exceed three ``core_clk`` periods plus 2.0 ns, twice the 1.0 ns bound on the
+  crossings (a ``fabric_clk`` period above 1.78 ns at the rated ``core_clk``). The
+  upper bound is needed so that the reset flag of the shortest core reset spans
+  three fabric cycles. The lower bound is needed because an acknowledge that the
+  register block raised for the access that a fabric reset cut off must have fallen
+  at the slave before the slave samples it for the next access. The register block
+  can raise that acknowledge until its synchronizer shows the request low, up to the
+  request's crossing delay plus two ``core_clk`` periods after the fabric edge that
+  sampled the reset, and lowers it one ``core_clk`` period later. The slave raises
+  the next request at the fourth edge after that reset edge at the earliest, on the
+  acknowledge that it sampled at the second, and from the third edge on it takes
+  any acknowledge that it samples high as the new access's. Below the bound the
+  next access can complete with the old access's response and never be performed.
 - ``core_rst_n`` is asynchronous, active low, and synchronized inside the block. A
   core reset takes effect at the partitions four core cycles after the pin is
   sampled low, and the ready outputs fall in that cycle. The readies rise 134 core

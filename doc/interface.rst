@@ -575,7 +575,8 @@ Outcomes where requests meet
      - completes with ERROR; a write may or may not have taken effect; an access
        whose acknowledge reached the slave before the core reset flag completes with
        its own response
-   * - AHB access cancelled by a fabric reset
+   * - AHB access cancelled by a fabric reset (the register block sees its request
+       fall before it performs the access)
      - a top-register write is not performed; a pipe access reaches its partition
        only if its request had already been sent
 

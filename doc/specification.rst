@@ -447,10 +447,12 @@ would be cleared by the same edge.
 
 The handshake recovers from a reset of either side.
 
-- After a fabric reset the slave holds its request low for four fabric cycles, so the
-  register block is certain to have seen it low within the clock periods that the
-  integration notes allow (Clocks and resets), and then until it sees the
-  acknowledge low. A new access waits with ``ahb_hreadyout`` low meanwhile.
+- After a fabric reset the slave holds its request low for four fabric cycles, and
+  then until it sees the acknowledge low. Within the clock periods that the
+  integration notes allow (Clocks and resets), an acknowledge that the register
+  block raised for the access that the reset cut off has then fallen at the slave
+  before the slave samples it for the next access. A new access waits with
+  ``ahb_hreadyout`` low meanwhile.
 - When the register block sees the request fall before it has acknowledged, it
   cancels the access. It still waits for the partition's ack, suppresses its own,
   and takes no new request until the register bus is idle. So an old access can
