@@ -31,8 +31,8 @@ records and documents. Figures name the run that made them; `runs/` holds a reco
 `runs/signoff_release_1_0.csv` those of the earlier runs.
 
 - **Both revisions and the metal revision's top are signed off** (s29 to s33), and nothing stands in
-  `signoff/pending`. CI (`.ci/run`, 27 steps) passed on a clean clone of `ff0bdbd` with an empty HOME
-  in 20.7 minutes, alone on the machine.
+  `signoff/pending`. CI (`.ci/run`, 27 steps) passed on a clean clone of `b70ffb4` with an empty HOME
+  in 21.9 minutes, alone on the machine.
 - The locked limits hold the partition's reference model, both levels' limits and the register-file
   model (sign-off's `lock` check passes). The testbench, the top's model and the final revision's bench
   patch carry the reset repairs' tests. The metal revision's RTL, model and bench changes are a patch of
@@ -71,9 +71,9 @@ Still open or not checked:
 - Flat timing and sign-off give output ports different budgets, because the flat check's budgets follow
   the mean clock arrival of the registers that it reads, where sign-off reads the partitions as timing
   views (record s18 to s22). The outputs now have 76 ps or more in the flat check (record f06).
-- CI took 20.7 minutes on a clean clone of `ff0bdbd` (1,243 s, alone on a 15-core machine), just over
-  the aim of about 20 minutes. Its longest steps are the tops' function checks (base 566 s, final
-  695 s, metal1 676 s, each on four cores), mostly mutants.
+- CI took 21.9 minutes on a clean clone of `b70ffb4` (1,315 s, alone on a 15-core machine), just over
+  the aim of about 20 minutes. Its longest steps are the tops' function checks (base 611 s, final
+  765 s, metal1 704 s, each on four cores), mostly mutants.
 - The register files have a typical view only, so timing through them is derated by 10% and their power
   rests on their Liberty clock energy plus the specification's 3 mW. Power and drop figures are estimates
   for that reason.
