@@ -146,3 +146,7 @@ What was not checked
   used: ``response_data[1]`` keeps 131.9 ps.
 - Only the functional mode's setup and hold were compared endpoint by endpoint. Sign-off times the
   shift mode as well.
+- The synthesized metal top is not proved equal to its RTL register by register: that run of the own
+  check ``equivalence-top`` gives no answer (record s34 to s38). The routed top is proved equal to the
+  synthesized one register by register, and both equal the RTL at every output and partition pin with
+  registers free.

@@ -67,3 +67,8 @@ s30_base_top_signoff,signoff,41.8,0.0,9.9,0,0,7039.1
 s31_final_partition_signoff,signoff,60.5,0.0,7.8,0,0,5704.8
 s32_final_top_signoff,signoff,39.6,0.0,10.2,0,0,6969.5
 s33_metal1_top_signoff,signoff,39.6,0.0,10.2,0,0,6969.5
+s34_base_partition_signoff,signoff,52.8,0.0,5.6,0,0,5351.0
+s35_base_top_signoff,signoff,41.8,0.0,9.9,0,0,7039.1
+s36_final_partition_signoff,signoff,60.5,0.0,7.8,0,0,5704.8
+s37_final_top_signoff,signoff,39.6,0.0,10.2,0,0,6969.5
+s38_metal1_top_signoff,signoff,39.6,0.0,10.2,0,0,6969.5

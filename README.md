@@ -19,20 +19,27 @@ drawn by `make final-images-routed`.
 
 ## Status
 
-**Current design** is commit `aae93e8`. One `make signoff` on a clean clone of it, with an empty build
-folder and an empty HOME, built both levels of the base and the final and the metal revision's top from
-the RTL to GDS in 123 minutes, and gave SIGNOFF PASS for the base partition (s29), the base top (s30),
-the final partition (s31), the final top (s32) and the metal revision's top (s33). Every own check of
-the three revisions passed, the DEF comparison and the metal-only check included, the lock check passed
-in each run, and the run ended with exit 0 (record s29 to s33). The commits after `aae93e8` change only
-records and documents. Figures name the run that made them; `runs/` holds a record of each,
+**Current design** is that of commit `aae93e8`; the commits after it change only records, documents
+and the pending list. The last `make signoff` ran on a clean clone of `a37194b`, with an empty build
+folder and an empty HOME, and built both levels of the base and the final and the metal revision's top
+from the RTL to GDS in 178 minutes. It gave SIGNOFF PASS for the base partition (s34), the base top
+(s35), the final partition (s36), the final top (s37) and the metal revision's top (s38), and every
+figure that the same design gave in s29 to s33 came out again. Every own check of the base and the
+final passed. The metal revision's `equivalence-top` failed, and the run ended with exit 2 (record s34
+to s38). Figures below name s29 to s33, which s34 to s38 repeat; `runs/` holds a record of each run,
 `runs/signoff.csv` the figures that s29 to s33 recorded, and `runs/signoff_release_1_2.csv`,
 `runs/signoff_release_1_2_s18_s22.csv`, `runs/signoff_release_1_1.csv` and
 `runs/signoff_release_1_0.csv` those of the earlier runs.
 
-- **Both revisions and the metal revision's top are signed off** (s29 to s33), and nothing stands in
-  `signoff/pending`. CI (`.ci/run`, 27 steps) passed on a clean clone of `b70ffb4` with an empty HOME
-  in 21.9 minutes, alone on the machine.
+- **The base and the final revision are signed off** at both levels (s34 to s37, as in s29 to s32).
+- **The metal revision's top is not signed off.** Its sign-off run passes (s38), but the strict run of
+  its own check `equivalence-top`, which proves the synthesized top against the RTL register by
+  register, ends INCONCLUSIVE with three registers on each side left without a partner. This is the
+  one row in `signoff/pending` (`metal1-equivalence-top`). The run with free registers proves all
+  3,008 points, and the routed top equals the synthesized one register by register (10,472 points).
+  Three different attempts at the strict run gave no answer (record s34 to s38).
+- CI (`.ci/run`, 27 steps) passed on a clean clone of `b70ffb4` with an empty HOME in 21.9 minutes,
+  alone on the machine. CI does not run the metal revision's equivalence.
 - The locked limits hold the partition's reference model, both levels' limits and the register-file
   model (sign-off's `lock` check passes). The testbench, the top's model and the final revision's bench
   patch carry the reset repairs' tests. The metal revision's RTL, model and bench changes are a patch of
@@ -58,6 +65,10 @@ records and documents. Figures name the run that made them; `runs/` holds a reco
 
 Still open or not checked:
 
+- The metal revision's synthesized top is not proved against its RTL register by register: the
+  strict run gives no answer (above). The same design passed it in s33, on an earlier machine, and what
+  differed there was not found. Changing only the `ID` constant in the final's RTL also leaves the
+  final's strict run without an answer, so the check can fail again on any later change of the top.
 - The base partition's hold at FF is +5.6 ps (s29, as in s24), on a scan input into the first flop of a
   chain; it is met, and the thinnest hold of the five runs. Its setup is +52.8 ps, above the +40 ps
   target.
@@ -121,6 +132,7 @@ Still open or not checked:
 | scan | full scan, 4 chains a partition | every chain of the six shifts intact (own check, s30 layouts) | every chain of the six shifts intact (own check, s32 layouts) | every chain of the six shifts intact (own check, s33 layouts) |
 | power | estimate 50 to 80 mW a partition | 42.0 mW a partition, 353.7 mW in all (s29, s30) | 38.9 mW a partition, 325.7 mW in all, on a workload that marks packets (s31, s32) | 325.7 mW in all (s33) |
 | whole sign-off | SIGNOFF PASS at both levels | PASS and PASS (s29, s30) | PASS and PASS (s31, s32) | PASS (s33) |
+| own checks | every one passes | all pass (s34, s35 layouts) | all pass (s36, s37 layouts) | all but `equivalence-top`, whose strict run gives no answer (s38 build) |
 
 The cost of the final revision against the base is in `doc/final_cost.rst` (release 1.1's runs), and
 the metal revision's change in `doc/metal1_change.rst`.
