@@ -38,7 +38,7 @@ to s38). Figures below name s29 to s33, which s34 to s38 repeat; `runs/` holds a
   one row in `signoff/pending` (`metal1-equivalence-top`). The run with free registers proves all
   3,008 points, and the routed top equals the synthesized one register by register (10,472 points).
   Three different attempts at the strict run gave no answer (record s34 to s38).
-- CI (`.ci/run`, 27 steps) passed on a clean clone of `b70ffb4` with an empty HOME in 21.9 minutes,
+- CI (`.ci/run`, 27 steps) passed on a clean clone of `25085ef` with an empty HOME in 21.8 minutes,
   alone on the machine. CI does not run the metal revision's equivalence.
 - The locked limits hold the partition's reference model, both levels' limits and the register-file
   model (sign-off's `lock` check passes). The testbench, the top's model and the final revision's bench
@@ -82,9 +82,9 @@ Still open or not checked:
 - Flat timing and sign-off give output ports different budgets, because the flat check's budgets follow
   the mean clock arrival of the registers that it reads, where sign-off reads the partitions as timing
   views (record s18 to s22). The outputs now have 76 ps or more in the flat check (record f06).
-- CI took 21.9 minutes on a clean clone of `b70ffb4` (1,315 s, alone on a 15-core machine), just over
-  the aim of about 20 minutes. Its longest steps are the tops' function checks (base 611 s, final
-  765 s, metal1 704 s, each on four cores), mostly mutants.
+- CI took 21.8 minutes on a clean clone of `25085ef` (1,310 s, alone on a 15-core machine), just over
+  the aim of about 20 minutes. Its longest steps are the tops' function checks (base 602 s, final
+  749 s, metal1 707 s, each on four cores), mostly mutants.
 - The register files have a typical view only, so timing through them is derated by 10% and their power
   rests on their Liberty clock energy plus the specification's 3 mW. Power and drop figures are estimates
   for that reason.
